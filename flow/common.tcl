@@ -1,0 +1,86 @@
+# ============================================================================
+# common.tcl : kit, corners and checkpoints for every stage
+# ============================================================================
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+
+set build       $::env(BUILD)
+set sdc_func    $::env(SDC_FUNC)
+set threads     [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set report_dir  $build/reports
+file mkdir $report_dir
+
+set_thread_count $threads
+
+# ============================================================================
+# Kit
+# ============================================================================
+
+proc read_kit_lefs {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach lef $::macro_lefs {
+    read_lef $lef
+  }
+}
+
+proc read_kit_libraries {} {
+  define_corners slow fast
+  foreach lib $::slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::fast_libs {
+    read_liberty -corner fast $lib
+  }
+}
+
+# Wire values per layer and the layers that signals and clocks may use
+proc set_kit_parasitics {} {
+  source $::rc_script
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# ============================================================================
+# Checkpoints
+# ============================================================================
+
+proc load_checkpoint {} {
+  read_kit_libraries
+  read_db $::env(IN_DB)
+  read_sdc $::sdc_func
+  set_kit_parasitics
+  set_dont_use $::dont_use_cells
+}
+
+proc save_checkpoint {} {
+  write_db $::env(OUT_DB)
+}
+
+# Standard cells without fill and decap, and macros, in um2
+proc design_areas {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0.0
+  set macros 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } elseif {![$master isFiller] && ![string match *decap* [$master getName]]} {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  return [list $cells $macros]
+}
+
+# Setup at the slow corner, into the stage's reports
+proc report_stage_timing {stage} {
+  set file $::report_dir/$stage.timing.rpt
+  report_worst_slack -max -digits 3 > $file
+  report_tns -digits 3 >> $file
+  report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+}
