@@ -549,8 +549,10 @@ them for the AXI domain.
 
 The gather latency is counted from the clock edge at which a column SRAM takes
 the last gather address whose LLRs a beat carries, to the edge that loads that
-beat into ``llr_data``. It is at most 8 cycles without backpressure. An
-assertion in the RTL checks it.
+beat into ``llr_data``. It is at most 8 cycles without backpressure, that is
+with ``llr_ready`` high and the skid buffer empty. After a stall the skid buffer
+drains at one beat a cycle, and a beat waits behind the beats ahead of it. An
+assertion in the RTL checks the bound.
 
 .. table:: Gather pipeline
 
