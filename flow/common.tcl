@@ -25,13 +25,38 @@ proc read_kit_lefs {} {
   }
 }
 
+# The macros give the read data pins' limit of 64 fF in farads, in a library
+# of picofarads, so it reads as zero and repair either buffers every read
+# net or stops. A run-time copy gives the limit in picofarads.
+proc macro_liberty {lib} {
+  file mkdir $::build/kit
+  set copy $::build/kit/[file tail $lib]
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set fixes [list]
+  foreach {match value} [regexp -all -inline {max_capacitance\s*:\s*"([0-9.]+e-1[0-9])"} $text] {
+    lappend fixes $match "max_capacitance : [expr {$value * 1e12}]"
+  }
+  set file [open $copy w]
+  puts -nonewline $file [string map $fixes $text]
+  close $file
+  return $copy
+}
+
 proc read_kit_libraries {} {
   define_corners slow fast
   foreach lib $::slow_libs {
     read_liberty -corner slow $lib
   }
+  foreach lib $::slow_macro_libs {
+    read_liberty -corner slow [macro_liberty $lib]
+  }
   foreach lib $::fast_libs {
     read_liberty -corner fast $lib
+  }
+  foreach lib $::fast_macro_libs {
+    read_liberty -corner fast [macro_liberty $lib]
   }
 }
 

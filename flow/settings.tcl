@@ -13,12 +13,12 @@ set column_macro      RM_IHPSG13_1P_512x64_c2_bm_bist
 set table_macro       RM_IHPSG13_1P_64x64_c2_bm_bist
 set macro_lefs        [list $platform_dir/lef/$column_macro.lef $platform_dir/lef/$table_macro.lef]
 
-set slow_libs [list \
-  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+set slow_libs         [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libs         [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set slow_macro_libs [list \
   $platform_dir/lib/${column_macro}_slow_1p08V_125C.lib \
   $platform_dir/lib/${table_macro}_slow_1p08V_125C.lib]
-set fast_libs [list \
-  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+set fast_macro_libs [list \
   $platform_dir/lib/${column_macro}_fast_1p32V_m55C.lib \
   $platform_dir/lib/${table_macro}_fast_1p32V_m55C.lib]
 
@@ -34,11 +34,13 @@ set dont_use_cells    {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_
 # Floorplan
 # ============================================================================
 
-# Core of 1.6:1 at 53% utilization. Synthesized cells (0.63 mm2), the scan
-# swap (16.3 um2 a flop, 0.08 mm2), clock, hold and tie cells (0.05 mm2) and
-# the nine macros (1.25 mm2) give 3.79 mm2 at that figure.
-set core_sites        5125
-set core_rows         407
+# Core of 1.6:1 at 53% utilization, from the first full synthesis. Its
+# cells (0.514 mm2), the scan swap of 5,132 flops at 16.3 um2 (0.084 mm2),
+# tie cells on the macros' unused pins (0.033 mm2), repair in placement
+# (0.034 mm2), an estimated 0.035 mm2 of tree and hold cells and the nine
+# macros (1.251 mm2) give 3.68 mm2.
+set core_sites        5056
+set core_rows         401
 set core_width        [expr {$core_sites * $site_width}]
 set core_height       [expr {$core_rows * $row_height}]
 set core_aspect       1.6
@@ -52,9 +54,8 @@ set core_bottom       [expr {$margin_rows * $row_height}]
 set die_width         [expr {$core_width + 2 * $core_left}]
 set die_height        [expr {$core_height + 2 * $core_bottom}]
 
-# Estimates of what layout adds to the synthesized area
-set scan_swap_area    16.3
-set layout_cell_area  50000.0
+# Cell area that placement, the tree and hold repair add after the floorplan
+set layout_cell_area  69000.0
 
 # ============================================================================
 # Tracks
