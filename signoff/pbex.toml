@@ -32,3 +32,16 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added after synthesis"
+
+# Resets: asserted without a clock, released through reset_sync
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "s_axi_aresetn"]
+modes  = ["func"]
+reason = "each reset is asserted asynchronously and released through the two flops of its reset_sync"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "s_axi_aresetn"]
+modes  = ["shift"]
+reason = "in shift mode the tester drives both resets as timed inputs and scan_mode bypasses the synchronizers"

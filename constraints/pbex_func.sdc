@@ -1,0 +1,135 @@
+# ============================================================================
+# pbex_func.sdc : functional mode constraints
+# ============================================================================
+
+# Revision B passes its own values through the sign-off mode variables
+if {![info exists ::HOLD_UNCERTAINTY]} { set ::HOLD_UNCERTAINTY 0.04 }
+if {![info exists ::MAX_TRANSITION]}   { set ::MAX_TRANSITION 1.5 }
+if {![info exists ::clock_tree_built]} { set ::clock_tree_built 0 }
+if {![info exists ::PORT_DRIVERS]}     { set ::PORT_DRIVERS 1 }
+
+set core_period 8.1169
+set axi_period  16.2338
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+# The AXI clock rises with every second core clock edge
+create_clock -name core_clk -period $core_period -waveform [list 0 [expr {$core_period / 2}]] [get_ports clk]
+create_clock -name axi_clk  -period $axi_period  -waveform [list 0 [expr {$axi_period / 2}]]  [get_ports s_axi_aclk]
+
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+set_clock_uncertainty -setup 0.25                 [all_clocks]
+set_clock_uncertainty -hold  $::HOLD_UNCERTAINTY  [all_clocks]
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# Functional mode holds the scan shift enable low
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode holds test mode low, so the reset synchronizers are in use
+set_case_analysis 0 [get_ports scan_mode]
+
+# ============================================================================
+# Ports, derates and limits
+# ============================================================================
+
+# A timing model would fold the drivers into every arc, so views go without
+if {$::PORT_DRIVERS} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+set_load 0.010 [all_outputs]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+set_max_transition $::MAX_TRANSITION [current_design]
+
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival core_clk]
+set axi_edge  [at_mean_arrival axi_clk]
+
+# ============================================================================
+# core_clk interfaces
+# ============================================================================
+
+# Equalizer, west edge
+set eq_inputs  [get_ports -filter "direction == input"  eq_*]
+set eq_outputs [get_ports -filter "direction == output" eq_*]
+set_input_delay  {*}$core_edge -max 3.2 $eq_inputs
+set_input_delay  {*}$core_edge -min 0.0 $eq_inputs
+set_output_delay {*}$core_edge -max 3.2 $eq_outputs
+set_output_delay {*}$core_edge -min 0.0 $eq_outputs
+
+# Map bytes from the decoder, east edge
+set map_inputs  [get_ports -filter "direction == input"  map_*]
+set map_outputs [get_ports -filter "direction == output" map_*]
+set_input_delay  {*}$core_edge -max 4.1 $map_inputs
+set_input_delay  {*}$core_edge -min 0.0 $map_inputs
+set_output_delay {*}$core_edge -max 4.1 $map_outputs
+set_output_delay {*}$core_edge -min 0.0 $map_outputs
+
+# LLR beats to the decoder, east edge
+set llr_inputs  [get_ports -filter "direction == input"  llr_*]
+set llr_outputs [get_ports -filter "direction == output" llr_*]
+set_input_delay  {*}$core_edge -max 4.1 $llr_inputs
+set_input_delay  {*}$core_edge -min 0.0 $llr_inputs
+set_output_delay {*}$core_edge -max 4.1 $llr_outputs
+set_output_delay {*}$core_edge -min 0.0 $llr_outputs
+
+# ============================================================================
+# axi_clk interface
+# ============================================================================
+
+set axi_inputs  [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_wvalid s_axi_wdata* s_axi_wstrb* s_axi_bready
+                            s_axi_arvalid s_axi_araddr* s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready s_axi_rvalid
+                            s_axi_rdata* s_axi_rresp*}]
+set_input_delay  {*}$axi_edge -max 7.3 $axi_inputs
+set_input_delay  {*}$axi_edge -min 0.0 $axi_inputs
+set_output_delay {*}$axi_edge -max 7.3 $axi_outputs
+set_output_delay {*}$axi_edge -min 0.0 $axi_outputs
+
+# ============================================================================
+# Resets
+# ============================================================================
+
+# rst_n is asserted without a clock and reaches only the two flops of
+# u_core_reset. Its path is bounded by one core period instead of being timed
+# to an edge, and has no hold check because the synchronizer takes the release.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
+# Same reason as the bound above: rst_n has no clock to hold against
+set_false_path -hold -from [get_ports rst_n]
+
+# s_axi_aresetn is asserted without a clock and reaches only the two flops of
+# u_axi_reset, so it is bounded by one core period like rst_n.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports s_axi_aresetn]
+# Same reason as the bound above: s_axi_aresetn has no clock to hold against
+set_false_path -hold -from [get_ports s_axi_aresetn]
+
+# ============================================================================
+# Scan ports
+# ============================================================================
+
+# Chains 0 to 6 hold the core domain and chain 7 the AXI domain. Their ports
+# have no function here, so each keeps the 40% of its clock period that the
+# tester takes in shift mode.
+set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set core_scan_budget [expr {0.4 * $core_period}]
+set axi_scan_budget  [expr {0.4 * $axi_period}]
+set_input_delay  {*}$core_edge -max $core_scan_budget $core_scan_in
+set_input_delay  {*}$core_edge -min 0.0               $core_scan_in
+set_output_delay {*}$core_edge -max $core_scan_budget $core_scan_out
+set_output_delay {*}$core_edge -min 0.0               $core_scan_out
+set_input_delay  {*}$axi_edge  -max $axi_scan_budget  [get_ports {scan_in[7]}]
+set_input_delay  {*}$axi_edge  -min 0.0               [get_ports {scan_in[7]}]
+set_output_delay {*}$axi_edge  -max $axi_scan_budget  [get_ports {scan_out[7]}]
+set_output_delay {*}$axi_edge  -min 0.0               [get_ports {scan_out[7]}]
