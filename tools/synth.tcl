@@ -4,7 +4,7 @@
 # Run as: gatesyn tools/synth.tcl RTL_FILES..
 # Environment: BUILD (output folder), SDC_FUNC (functional constraints)
 
-set kit      $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 set out      $env(BUILD)/synth
 file mkdir $out
 
@@ -12,16 +12,17 @@ file mkdir $out
 # Libraries
 # ============================================================================
 
-# The first Liberty file sets the units, so the cells come before the macros
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+# The platform's views are the ones that sign-off reads. The first Liberty
+# file sets the units, so the cells come before the macros.
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $platform/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
 
 # Without the technology LEF the wire load model of the Liberty is taken
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_lef $platform/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 
 # Scan flops are swapped in after the floorplan, and hold cells belong to layout
 set_dont_use -quiet {sg13g2_IOPad* sg13g2_sdf* sg13g2_dlygate* sg13g2_lgcp_* sg13g2_ebufn_* sg13g2_einvn_*}

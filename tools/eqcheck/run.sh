@@ -3,17 +3,17 @@
 # run.sh : eqcheck of the placed netlist against the RTL
 # ============================================================================
 # Usage: tools/eqcheck/run.sh PLACED_DB STAGES RTL_FILE...
-# Environment: BUILD, THREADS, PDK_ROOT
+# Environment: BUILD, THREADS, FLOW_HOME
 set -euo pipefail
 
 placed=$1
 stages=$2
 shift 2
 
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-libs=(--lib "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-      --lib "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib"
-      --lib "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib")
+platform=$FLOW_HOME/platforms/ihp-sg13g2
+libs=(--lib "$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+      --lib "$platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib"
+      --lib "$platform/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib")
 
 # eqcheck refuses a path through a link and inputs in its own folder, so it
 # runs in the resolved folder with everything it reads one level below.
@@ -30,7 +30,7 @@ IN_DB=$placed OUT_NETLIST=$work/in/net.v \
   laypnr -exit -no_splash -log "$work/write_netlist.log" "$(dirname "$0")/write_netlist.tcl"
 
 cp -r "$stages" "$work/in/stages"
-sed -e "s#KIT#$kit#g" -e "s#THREADS#${THREADS:-4}#" "$(dirname "$0")/pbex.yaml" > "$work/job.yaml"
+sed -e "s#PLATFORM#$platform#g" -e "s#THREADS#${THREADS:-4}#" "$(dirname "$0")/pbex.yaml" > "$work/job.yaml"
 
 # Only exit 0 is a proof; 2 means that no answer was found
 cd "$work"
