@@ -27,7 +27,11 @@ foreach port [list $scan_enable_port scan_mode] {
 # Repair
 # ============================================================================
 
+# Repair leaves a net that is held constant as it is, and scan_en is held
+# low in this mode. The case is lifted for the repair to give it its tree.
+unset_case_analysis [get_ports $scan_enable_port]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+set_case_analysis 0 [get_ports $scan_enable_port]
 
 # ============================================================================
 # Legal placement

@@ -171,6 +171,7 @@ set clock_gate_cell   sg13g2_slgcp_1
 set tie_high_cell     sg13g2_tiehi
 set tie_low_cell      sg13g2_tielo
 set scan_band_height  60.0
+set scan_enable_fanout 8
 
 # ============================================================================
 # Placement

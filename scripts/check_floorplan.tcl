@@ -334,26 +334,28 @@ proc net_driver {net} {
   return ""
 }
 
-proc is_buffer {inst} {
-  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
-}
-
-# Nets that a net reaches forward through buffers, itself included
-proc through_buffers {net} {
+# Nets that a net reaches forward through buffers and inverters, each with
+# its number of inversions
+proc forward_tree {net} {
+  set parity [dict create $net 0]
   set nets [list $net]
   for {set index 0} {$index < [llength $nets]} {incr index} {
-    foreach iterm [[lindex $nets $index] getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [is_buffer $inst]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
+    set net [lindex $nets $index]
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      set invert [string match sg13g2_inv_* $master]
+      if {![$iterm isInputSignal] || !($invert || [string match sg13g2_buf_* $master])} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && ![dict exists $parity [$output getNet]]} {
+          dict set parity [$output getNet] [expr {([dict get $parity $net] + $invert) % 2}]
+          lappend nets [$output getNet]
         }
       }
     }
   }
-  return $nets
+  return $parity
 }
 
 # The port behind a pin, back through buffers, clock gates and inverters
@@ -387,24 +389,48 @@ proc source_port {net} {
   return ""
 }
 
+set enable_tree [forward_tree [[$block findBTerm $scan_enable_port] getNet]]
 set plain 0
 set scan_flops [list]
 set bad_enable 0
+set gates 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[dict exists $scan_flop_map $master]} {
     incr plain
-  } elseif {$master in $scan_masters} {
+    continue
+  }
+  if {$master ni $scan_masters && $master ne $clock_gate_cell} {
+    continue
+  }
+  if {$master eq $clock_gate_cell} {
+    incr gates
+  } else {
     lappend scan_flops $inst
-    set enable_net [[$inst findITerm SCE] getNet]
-    if {$enable_net eq "NULL" || [source_port $enable_net] ne $scan_enable_port} {
-      incr bad_enable
-    }
+  }
+  set enable_net [[$inst findITerm SCE] getNet]
+  if {$enable_net eq "NULL" || ![dict exists $enable_tree $enable_net] || [dict get $enable_tree $enable_net]} {
+    incr bad_enable
   }
 }
 result [expr {$plain == 0 && [llength $scan_flops] > 0}] "scan flops" \
   "[llength $scan_flops] scan flops, $plain plain flops left"
-result [expr {$bad_enable == 0}] "scan enable" "$bad_enable scan flops not driven from $scan_enable_port"
+result [expr {$bad_enable == 0}] "scan enable" \
+  "$bad_enable of [llength $scan_flops] flops and $gates clock gates not on $scan_enable_port in phase"
+
+# Buffer tree of the scan enable
+set widest 0
+dict for {net parity} $enable_tree {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  set widest [expr {max($widest, $loads)}]
+}
+result [expr {$widest <= $scan_enable_fanout}] "scan enable tree" \
+  "[expr {[dict size $enable_tree] - 1}] buffers and inverters, widest net $widest loads"
 
 # Chains from each scan input to its output
 set in_chain [dict create]
@@ -418,7 +444,7 @@ for {set index 0} {$index < $scan_chains} {incr index} {
   while {$net ne "NULL"} {
     set next [list]
     set reaches_out 0
-    foreach reached [through_buffers $net] {
+    foreach reached [dict keys [forward_tree $net]] {
       foreach iterm [$reached getITerms] {
         if {[[$iterm getMTerm] getName] eq "SCD" && [[$iterm getInst] getMaster] ne "NULL" \
             && [[[$iterm getInst] getMaster] getName] in $scan_masters} {
