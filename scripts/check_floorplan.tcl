@@ -5,9 +5,21 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/settings.tcl
 
-set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/pbex"}]
-set def   [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$build/3_2_place.def"}]
-set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
+# A database (IN_DB) or a DEF (DEF) of the layout
+set build  [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/pbex"}]
+set def    [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$build/3_2_place.def"}]
+set layout [expr {[info exists ::env(IN_DB)] ? $::env(IN_DB) : $def}]
+
+# Stage by the layout's name unless given: cells are legal only after detailed placement
+if {[info exists ::env(STAGE)]} {
+  set stage $::env(STAGE)
+} elseif {[string match *gpl* [file tail $layout]]} {
+  set stage global
+} elseif {[regexp {route|final} [file tail $layout]]} {
+  set stage routed
+} else {
+  set stage placed
+}
 
 set failures 0
 
@@ -55,22 +67,26 @@ set pin_targets {
 # Layout
 # ============================================================================
 
-if {![file exists $def]} {
-  puts "check_floorplan: no layout at $def"
+if {![file exists $layout]} {
+  puts "check_floorplan: no layout at $layout"
   exit 2
 }
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs {
-  read_lef $lef
+if {[file extension $layout] eq ".odb"} {
+  read_db $layout
+} else {
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+  read_def $layout
 }
-read_def $def
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
-puts "layout: $def ($stage)"
+puts "layout: $layout ($stage)"
 
 # ============================================================================
 # Outline and utilization
@@ -234,7 +250,11 @@ foreach inst $cells {
   }
 }
 dict for {kind count} $intruders {
-  result [expr {$count == 0}] "cells in $kind keep-out" "$count [expr {$count ? "($example)" : ""}]"
+  if {$stage eq "global"} {
+    puts [format "%-4s %-28s %s" skip "cells in $kind keep-out" "not legal before detailed placement"]
+  } else {
+    result [expr {$count == 0}] "cells in $kind keep-out" "$count [expr {$count ? "($example)" : ""}]"
+  }
 }
 
 set unplaced 0
@@ -527,7 +547,14 @@ result [expr {$supply_pin_layer eq "TopMetal1" && "TopMetal2" in $unused_layers}
 set section ""
 set top_metal2 0
 set high_signal 0
-set file [open $def]
+# A database is read through a DEF copy of it
+if {[file extension $layout] eq ".odb"} {
+  close [file tempfile text_def .def]
+  write_def $text_def
+} else {
+  set text_def $layout
+}
+set file [open $text_def]
 while {[gets $file line] >= 0} {
   if {[regexp {^(TRACKS|VIAS|COMPONENTS|PINS|SPECIALNETS|NETS|BLOCKAGES)\M} $line -> word]} {
     set section $word
@@ -545,6 +572,9 @@ while {[gets $file line] >= 0} {
   }
 }
 close $file
+if {$text_def ne $layout} {
+  file delete $text_def
+}
 result [expr {$top_metal2 == 0}] "TopMetal2 unused" "$top_metal2 lines name it"
 result [expr {$high_signal == 0}] "signal wires to Metal5" "$high_signal lines above Metal5"
 
