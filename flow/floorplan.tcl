@@ -10,7 +10,7 @@ source [file join [file dirname [file normalize [info script]]] common.tcl]
 
 read_kit_lefs
 read_kit_libraries
-read_verilog $build/synth/pbex.v
+read_verilog [expr {[info exists ::env(IN_DB)] ? $::env(IN_DB) : "$build/synth/pbex.v"}]
 link_design pbex
 read_sdc $sdc_func
 set_dont_use $dont_use_cells
