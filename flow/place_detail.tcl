@@ -15,7 +15,7 @@ estimate_parasitics -placement
 # Port buffers
 # ============================================================================
 
-buffer_ports -inputs -outputs
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 
 # The mode ports are held constant here, which buffer_ports leaves out
 foreach port [list $scan_enable_port scan_mode] {

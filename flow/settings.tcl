@@ -187,7 +187,7 @@ set place_utilization_window {-6.0 1.0}
 set route_utilization_window {-1.5 1.5}
 
 # Port buffers, and margins that repair keeps under the SDC's limits
-set port_buffer_cell  sg13g2_buf_2
+set port_buffer_cell  sg13g2_buf_4
 set repair_slew_margin 10
 set repair_cap_margin  10
 
