@@ -130,9 +130,10 @@ set ground_net        VSS
 set rail_layer        Metal1
 set rail_width        0.44
 
-# Straps of 2.2 um every 75.6 um (20 rows). At about 15 mW/mm2 of logic a
-# rail carries 4 uA between straps and drops well under 1 mV, so the pitch
-# is set by routing room, not by the 3% drop limit.
+# Straps of 2.2 um every 75.6 um (20 rows). The placed logic takes about
+# 20 mW/mm2 (fast corner, 10% activity), so a rail carries 5 uA between two
+# straps and drops well under 1 mV against the 36 mV of the 3% limit. The
+# pitch is therefore set by routing room.
 set strap_layer       TopMetal1
 set strap_width       2.2
 set strap_pitch       75.6
