@@ -6,15 +6,15 @@
 # Kit
 # ============================================================================
 
-set platform_dir      $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set tech_lef          $platform_dir/lef/sg13g2_tech.lef
-set cell_lef          $platform_dir/lef/sg13g2_stdcell.lef
-set column_macro      RM_IHPSG13_1P_512x64_c2_bm_bist
-set table_macro       RM_IHPSG13_1P_64x64_c2_bm_bist
-set macro_lefs        [list $platform_dir/lef/$column_macro.lef $platform_dir/lef/$table_macro.lef]
+set platform_dir         $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef             $platform_dir/lef/sg13g2_tech.lef
+set cell_lef             $platform_dir/lef/sg13g2_stdcell.lef
+set column_macro         RM_IHPSG13_1P_512x64_c2_bm_bist
+set table_macro          RM_IHPSG13_1P_64x64_c2_bm_bist
+set macro_lefs           [list $platform_dir/lef/$column_macro.lef $platform_dir/lef/$table_macro.lef]
 
-set slow_libs         [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
-set fast_libs         [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set slow_libs            [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libs            [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 set slow_macro_libs [list \
   $platform_dir/lib/${column_macro}_slow_1p08V_125C.lib \
   $platform_dir/lib/${table_macro}_slow_1p08V_125C.lib]
@@ -22,13 +22,13 @@ set fast_macro_libs [list \
   $platform_dir/lib/${column_macro}_fast_1p32V_m55C.lib \
   $platform_dir/lib/${table_macro}_fast_1p32V_m55C.lib]
 
-set rc_script         $platform_dir/setRC.tcl
-set site              CoreSite
-set site_width        0.48
-set row_height        3.78
+set rc_script            $platform_dir/setRC.tcl
+set site                 CoreSite
+set site_width           0.48
+set row_height           3.78
 
 # Clock gates and probes stay out of repair; the netlist's own gates remain
-set dont_use_cells    {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set dont_use_cells       {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # ============================================================================
 # Floorplan
@@ -39,29 +39,30 @@ set dont_use_cells    {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_
 # tie cells on the macros' unused pins (0.033 mm2), repair in placement
 # (0.034 mm2), an estimated 0.035 mm2 of tree and hold cells and the nine
 # macros (1.251 mm2) give 3.68 mm2.
-set core_sites        5056
-set core_rows         401
-set core_width        [expr {$core_sites * $site_width}]
-set core_height       [expr {$core_rows * $row_height}]
-set core_aspect       1.6
-set utilization       53.0
+set core_sites           5056
+set core_rows            401
+set core_width           [expr {$core_sites * $site_width}]
+set core_height          [expr {$core_rows * $row_height}]
+set core_aspect          1.6
+set utilization          53.0
 
 # Pin margin between die and core, on the site and row grid
-set margin_sites      21
-set margin_rows       3
-set core_left         [expr {$margin_sites * $site_width}]
-set core_bottom       [expr {$margin_rows * $row_height}]
-set die_width         [expr {$core_width + 2 * $core_left}]
-set die_height        [expr {$core_height + 2 * $core_bottom}]
+set margin_sites         21
+set margin_rows          3
+set core_left            [expr {$margin_sites * $site_width}]
+set core_bottom          [expr {$margin_rows * $row_height}]
+set die_width            [expr {$core_width + 2 * $core_left}]
+set die_height           [expr {$core_height + 2 * $core_bottom}]
 
 # Cell area that placement, the tree and hold repair add after the floorplan
-set layout_cell_area  69000.0
+set layout_cell_area     69000.0
 
 # ============================================================================
 # Tracks
 # ============================================================================
 
 # Metal1 to Metal5 on the cells' grid, TopMetal1 as in the kit, TopMetal2 none
+# Layer, x pitch, y pitch, x offset, y offset
 set tracks {
   Metal1     0.48  0.42  0.00  0.00
   Metal2     0.48  0.42  0.00  0.00
@@ -71,25 +72,25 @@ set tracks {
   TopMetal1  2.28  2.28  1.46  1.46
 }
 
-set signal_layers     Metal2-Metal5
-set clock_layers      Metal2-Metal5
-set top_signal_layer  Metal5
-set supply_pin_layer  TopMetal1
-set unused_layers     {TopMetal2}
+set signal_layers        Metal2-Metal5
+set clock_layers         Metal2-Metal5
+set top_signal_layer     Metal5
+set supply_pin_layer     TopMetal1
+set unused_layers        {TopMetal2}
 
 # ============================================================================
 # Macros
 # ============================================================================
 
-set macro_west_strip  120.0
-set macro_column_gap  40.0
-set channel_height    150.0
-set back_to_back_gap  20.0
-set south_margin      10.0
-set table_margin      0.0
-set macro_halo        4.0
+set macro_west_strip     120.0
+set macro_column_gap     40.0
+set channel_height       150.0
+set back_to_back_gap     20.0
+set south_margin         10.0
+set table_margin         0.0
+set macro_halo           4.0
 
-# Rows of column macros from north to south: pair, bank and orientation
+# Column macros: row from the north, pair, bank and orientation
 set macro_rows {
   1  0  0  R0
   2  0  1  MX
@@ -98,16 +99,16 @@ set macro_rows {
 }
 
 # Soft keep-out in the vertical channel leaves it to the clock trunk and wires
-set channel_keepout   soft
+set channel_keepout      soft
 
 # ============================================================================
 # Pins
 # ============================================================================
 
-set pin_layer_ns      Metal2
-set pin_layer_ew      Metal3
-set pin_pitch_tracks  2
-set pin_corner_keep   40.0
+set pin_layer_ns         Metal2
+set pin_layer_ew         Metal3
+set pin_pitch_tracks     2
+set pin_corner_keep      40.0
 
 # Prefix, edge and where on it (fraction of the edge, or a channel anchor)
 set pin_groups {
@@ -124,30 +125,30 @@ set pin_groups {
 # Power grid
 # ============================================================================
 
-set power_net         VDD
-set ground_net        VSS
+set power_net            VDD
+set ground_net           VSS
 
-set rail_layer        Metal1
-set rail_width        0.44
+set rail_layer           Metal1
+set rail_width           0.44
 
 # Straps of 2.2 um every 75.6 um (20 rows). The placed logic takes about
 # 20 mW/mm2 (fast corner, 10% activity), so a rail carries 5 uA between two
 # straps and drops well under 1 mV against the 36 mV of the 3% limit. The
 # pitch is therefore set by routing room.
-set strap_layer       TopMetal1
-set strap_width       2.2
-set strap_pitch       75.6
-set strap_offset      13.6
+set strap_layer          TopMetal1
+set strap_width          2.2
+set strap_pitch          75.6
+set strap_offset         13.6
 
 # Macro straps cross the Metal4 supply pins. Half a pitch between nets puts
 # both nets over the 38.8 um band of VDD! pins at the pin edge.
-set macro_strap_layer Metal5
-set macro_strap_width 2.0
-set macro_strap_pitch 20.16
-set macro_strap_space [expr {$macro_strap_pitch / 2 - $macro_strap_width}]
-set macro_strap_offset 5.0
-set macro_power_pins  {VDD! VDDARRAY!}
-set macro_ground_pins {VSS!}
+set macro_strap_layer    Metal5
+set macro_strap_width    2.0
+set macro_strap_pitch    20.16
+set macro_strap_space    [expr {$macro_strap_pitch / 2 - $macro_strap_width}]
+set macro_strap_offset   5.0
+set macro_power_pins     {VDD! VDDARRAY!}
+set macro_ground_pins    {VSS!}
 
 # ============================================================================
 # Scan
@@ -161,18 +162,19 @@ set scan_flop_map {
   sg13g2_dfrbp_2   sg13g2_sdfrbp_2
 }
 
-set scan_enable_port  scan_en
-set scan_in_port      scan_in
-set scan_out_port     scan_out
-set scan_chains       8
-set core_clock_port   clk
-set axi_clock_port    s_axi_aclk
-set axi_chain         7
-set clock_gate_cell   sg13g2_slgcp_1
-set tie_high_cell     sg13g2_tiehi
-set tie_low_cell      sg13g2_tielo
-set scan_band_height  60.0
-set scan_enable_fanout 8
+set scan_enable_port     scan_en
+set scan_in_port         scan_in
+set scan_out_port        scan_out
+set scan_chains          8
+set core_clock_port      clk
+set axi_clock_port       s_axi_aclk
+set axi_chain            7
+set clock_gate_cell      sg13g2_slgcp_1
+set tie_high_cell        sg13g2_tiehi
+set tie_low_cell         sg13g2_tielo
+set tie_separation       10.0
+set scan_band_height     60.0
+set scan_enable_fanout   8
 
 # ============================================================================
 # Placement
@@ -180,17 +182,14 @@ set scan_enable_fanout 8
 
 # Logic fills about 30% of the free core, so a target of 0.55 packs units
 # near their pins and channels and still leaves room for the tree and hold
-set place_density     0.55
-set place_pad_left    1
-set place_pad_right   1
-set tie_separation    10.0
-set place_utilization_window {-6.0 1.0}
-set route_utilization_window {-1.5 1.5}
+set place_density        0.55
+set place_pad_left       1
+set place_pad_right      1
 
 # Port buffers, and margins that repair keeps under the SDC's limits
-set port_buffer_cell  sg13g2_buf_4
-set repair_slew_margin 10
-set repair_cap_margin  10
+set port_buffer_cell     sg13g2_buf_4
+set repair_slew_margin   10
+set repair_cap_margin    10
 
 # Cells of the paths reported after placement
-set sequencer_cells   u_slot_sequencer?*
+set sequencer_cells      u_slot_sequencer?*

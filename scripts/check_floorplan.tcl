@@ -45,6 +45,8 @@ proc um {dbu_value} {
 set target_aspect        1.6
 set aspect_tolerance     0.02
 set target_utilization   53.0
+set placed_window        {-6.0 1.0}
+set routed_window        {-1.5 1.5}
 set target_west_strip    120.0
 set target_column_gap    40.0
 set target_channel       150.0
@@ -114,7 +116,7 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_w * $core_h)}]
-set window [expr {$stage eq "routed" ? $route_utilization_window : $place_utilization_window}]
+set window [expr {$stage eq "routed" ? $routed_window : $placed_window}]
 lassign $window below above
 result [expr {$utilization >= $target_utilization + $below && $utilization <= $target_utilization + $above}] \
   "utilization" [format "%.1f%% (target %.0f%%, %s window %+.1f to %+.1f)" \
