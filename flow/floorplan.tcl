@@ -92,6 +92,7 @@ foreach {row pair bank orient} $macro_rows {
 # Burst table macro
 # ============================================================================
 
+# In the north-east corner, on the grid; the halo covers the slivers left
 set table_insts [list]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $table_macro} {
@@ -103,8 +104,8 @@ if {[llength $table_insts] != 1} {
 }
 set table_inst   [lindex $table_insts 0]
 set table_master [$table_inst getMaster]
-set table_x [expr {$core_right - $table_margin - [$table_master getWidth] / double($dbu)}]
-set table_y [expr {$core_top - $table_margin - [$table_master getHeight] / double($dbu)}]
+set table_x [expr {$core_right - [$table_master getWidth] / double($dbu)}]
+set table_y [expr {$core_top - [$table_master getHeight] / double($dbu)}]
 set table_x [expr {$core_left + floor(($table_x - $core_left) / $site_width) * $site_width}]
 set table_y [expr {$core_bottom + floor(($table_y - $core_bottom) / $row_height) * $row_height}]
 
@@ -136,14 +137,6 @@ add_blockage $array_left [expr {$row_y(3) + $macro_height}] $array_right $row_y(
 
 # Strip under the south row
 add_blockage $array_left $core_bottom $array_right $row_y(4)
-
-# Strips north and east of the burst table
-set table_right [expr {$table_x + [$table_master getWidth] / double($dbu)}]
-set table_top   [expr {$table_y + [$table_master getHeight] / double($dbu)}]
-if {$table_margin > 0} {
-  add_blockage $table_x $table_top $core_right $core_top
-  add_blockage $table_right $table_y $core_right $table_top
-}
 
 # Vertical channel beside each macro row
 foreach row {1 2 3 4} {
@@ -180,14 +173,19 @@ foreach {pattern edge anchor} $pin_groups {
   dict lappend pin_regions "$edge $anchor" {*}[lsort -dictionary $names]
 }
 
+foreach {layer x_pitch y_pitch x_offset y_offset} $tracks {
+  set track_pitch($layer,x) $x_pitch
+  set track_pitch($layer,y) $y_pitch
+}
+
 dict for {key names} $pin_regions {
   lassign $key edge anchor
   if {$edge eq "left" || $edge eq "right"} {
     set length $die_height
-    set pitch  [expr {0.42 * $pin_pitch_tracks}]
+    set pitch  [expr {$track_pitch($pin_layer_ew,y) * $pin_pitch_tracks}]
   } else {
     set length $die_width
-    set pitch  [expr {0.48 * $pin_pitch_tracks}]
+    set pitch  [expr {$track_pitch($pin_layer_ns,x) * $pin_pitch_tracks}]
   }
   set centre [expr {$anchor eq "channels" ? $channels_mid : $anchor * $length}]
   set half   [expr {0.75 * [llength $names] * $pitch}]

@@ -87,7 +87,6 @@ set macro_column_gap     40.0
 set channel_height       150.0
 set back_to_back_gap     20.0
 set south_margin         10.0
-set table_margin         0.0
 set macro_halo           4.0
 
 # Column macros: row from the north, pair, bank and orientation

@@ -196,7 +196,7 @@ if {[llength $table] == 1} {
   set corner_gap [expr {max([um [expr {[$core xMax] - [$box xMax]}]], [um [expr {[$core yMax] - [$box yMax]}]])}]
   result [expr {[$inst getOrient] eq "R0" && [pin_edge $inst] eq "bottom"}] "burst table orientation" \
     "[$inst getOrient], pins at [pin_edge $inst]"
-  result [expr {$corner_gap <= $table_margin + $grid_tolerance}] "burst table corner" \
+  result [expr {$corner_gap <= $grid_tolerance}] "burst table corner" \
     [format "%.2f um from the north-east corner" $corner_gap]
 }
 
