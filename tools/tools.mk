@@ -30,6 +30,29 @@ SIM_MODELS    = $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v \
                 $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
 
 # ============================================================================
+# Four-state checks
+# ============================================================================
+
+# The kit's own cell models and the SRAMs' functional views, read after the
+# design so that their timescale does not pass on to it
+KIT_REF         = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_SIM_MODELS  = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+                  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# Zero delay from X, with the models' timing checks off
+RUN_SIM_X       = poppy sim --threads $(THREADS) --timescale 1ns/1ps -nospecify +define+FUNCTIONAL
+
+# Arguments: RTL files, then $(KIT_SIM_MODELS)
+RUN_XPROP       = $(RUN_SIM_X) --top xprop_tb tb/xprop_tb.sv
+
+# Arguments: netlist, $(KIT_SIM_MODELS), then the chain plusargs that
+# scripts/scan_chains.py prints for that netlist
+RUN_SCAN_SHIFT  = $(RUN_SIM_X) --top scan_shift_tb tb/scan_shift_tb.sv
+
+# ============================================================================
 # Equivalence
 # ============================================================================
 
