@@ -118,18 +118,14 @@ set_false_path -hold -from [get_ports s_axi_aresetn]
 # Scan ports
 # ============================================================================
 
-# Chains 0 to 6 hold the core domain and chain 7 the AXI domain. Their ports
-# have no function here, so each keeps the 40% of its clock period that the
-# tester takes in shift mode.
-set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set core_scan_budget [expr {0.4 * $core_period}]
-set axi_scan_budget  [expr {0.4 * $axi_period}]
-set_input_delay  {*}$core_edge -max $core_scan_budget $core_scan_in
-set_input_delay  {*}$core_edge -min 0.0               $core_scan_in
-set_output_delay {*}$core_edge -max $core_scan_budget $core_scan_out
-set_output_delay {*}$core_edge -min 0.0               $core_scan_out
-set_input_delay  {*}$axi_edge  -max $axi_scan_budget  [get_ports {scan_in[7]}]
-set_input_delay  {*}$axi_edge  -min 0.0               [get_ports {scan_in[7]}]
-set_output_delay {*}$axi_edge  -max $axi_scan_budget  [get_ports {scan_out[7]}]
-set_output_delay {*}$axi_edge  -min 0.0               [get_ports {scan_out[7]}]
+# The chains only shift in shift mode, so here scan_in reaches nothing but
+# the held scan inputs of the first flops, and scan_out only mirrors a core
+# or AXI register. Neither has a budget in this mode, so each is bounded by
+# one core period instead, and shift mode times them against the tester.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports scan_in*]
+# Same reason as the bound above: scan_in has no functional hold requirement
+set_false_path -hold -from [get_ports scan_in*]
+# Same reason as the bound on scan_in: scan_out only mirrors a register here
+set_max_delay -ignore_clock_latency $core_period -to [get_ports scan_out*]
+# Same reason as the bound on scan_in: scan_out has no functional hold requirement
+set_false_path -hold -to [get_ports scan_out*]
