@@ -17,7 +17,7 @@ SYNTH_INPUTS  = tools/synth.tcl tools/tools.mk
 # ============================================================================
 
 # OpenROAD Tcl scripts run to the end, with a log beside the stage's output
-RUN_PNR       = laypnr -exit -no_splash -threads $(THREADS) -log $(BUILD)/logs/$(notdir $(basename $@)).log
+RUN_PNR       = laypnr -exit -no_splash -threads $(THREADS) -log $(BUILD)/logs/$(notdir $@).log
 PNR_INPUTS    = tools/tools.mk
 
 # ============================================================================
