@@ -44,8 +44,25 @@ foreach query $empty_queries {
 # Unconstrained endpoints
 # ============================================================================
 
-if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -generated_clocks -loops]} {
-  lappend faults "timing setup is incomplete (see the list above)"
+if {![check_setup -verbose -no_clock -multiple_clock -generated_clocks -loops]} {
+  lappend faults "clocks or loops are incomplete (see the list above)"
+}
+
+# The timer also lists endpoints whose hold check is cut on purpose (the scan
+# and reset ports have a setup bound and no hold), so a listed endpoint only
+# counts when it has no setup requirement either.
+with_output_to_variable listing { check_setup -verbose -unconstrained_endpoints }
+foreach line [split $listing "\n"] {
+  if {![regexp {^  (\S+)$} $line -> name]} {
+    continue
+  }
+  set endpoint [get_pins -quiet $name]
+  if {![llength $endpoint]} {
+    set endpoint [get_ports -quiet $name]
+  }
+  if {[get_property $endpoint slack_max] eq "INF"} {
+    lappend faults "endpoint $name is unconstrained"
+  }
 }
 
 # ============================================================================
