@@ -109,3 +109,21 @@ proc report_stage_timing {stage} {
     -fields {slew cap fanout} -digits 3 >> $file
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 }
+
+# ============================================================================
+# Options of the router's own
+# ============================================================================
+
+# Options beyond OpenROAD's, by command, kept with the tools
+set router_options [dict create]
+set router_hooks [file join [file dirname $flow_dir] tools pnr_hooks.tcl]
+if {[file exists $router_hooks]} {
+  source $router_hooks
+}
+
+proc router_options {command} {
+  if {[dict exists $::router_options $command]} {
+    return [dict get $::router_options $command]
+  }
+  return ""
+}

@@ -192,3 +192,29 @@ set repair_cap_margin    10
 
 # Cells of the paths reported after placement
 set sequencer_cells      u_slot_sequencer?*
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The Liberty fanout limit of 8 holds on clock nets too
+set clock_root_buffer    sg13g2_buf_16
+set clock_buffers        {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size   8
+
+# Skew of the tree itself. The 0.6 ns limit also holds the macro pins and
+# the routed wires, which add about 60 ps.
+set clock_skew_target    0.35
+
+# Delay chain at the root of the AXI tree, sized to the core tree's mean at
+# the fast corner, where the crossings have the least hold margin. The chain
+# has no wire delay, so at the slow corner it lands about 0.18 ns later than
+# the core tree, and hold repair covers the few paths that this affects.
+set gap_corner           fast
+set axi_delay_cell       sg13g2_buf_8
+set axi_delay_max_cells  40
+
+# Repair after the tree. The SRAM inputs need the hold margin.
+set setup_margin         0.10
+set hold_margin          0.10
+set hold_buffer_percent  20
