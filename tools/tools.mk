@@ -24,10 +24,11 @@ PNR_INPUTS    = tools/tools.mk
 # Simulation
 # ============================================================================
 
-RUN_SIM       = poppy sim --threads $(THREADS) --timescale 1ns/1ps
-SIM_MODELS    = $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v \
-                $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-                $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+# Zero-delay runs of the testbench, with the models' timing checks off. The
+# platform's SRAM models lack the kit's behavioral core, so the kit's models
+# of the four-state checks serve here too, read after the design.
+RUN_SIM       = poppy sim --threads $(THREADS) --timescale 1ns/1ps -nospecify +define+FUNCTIONAL
+SIM_MODELS    = $(KIT_SIM_MODELS)
 
 # ============================================================================
 # Four-state checks
