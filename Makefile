@@ -1,0 +1,213 @@
+# ============================================================================
+# Makefile : pbex from RTL to GDS, hand-off views and sign-off
+# ============================================================================
+
+SHELL   := /bin/bash
+BUILD   ?= build/pbex
+THREADS ?= 4
+
+include tools/tools.mk
+
+RTL_FILES   := $(shell python3 scripts/design.py files)
+SDC_FUNC    := constraints/pbex_func.sdc
+SDC_SHIFT   := constraints/pbex_shift.sdc
+FLOW_COMMON  = flow/settings.tcl flow/common.tcl $(SDC_FUNC) $(PNR_INPUTS)
+SIGNOFF_CFG := signoff/pbex.toml
+STAMPS      := $(BUILD)/stamps
+STAMP       := python3 scripts/stamp.py
+
+export BUILD THREADS SDC_FUNC SDC_SHIFT
+
+$(shell mkdir -p $(BUILD)/logs $(STAMPS))
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place_global place cts route final gds views \
+        eqcheck early check-placed check-floorplan sim signoff ci clean FORCE
+
+all: final
+
+# A stage runs again when its stamp changes. Each stamp hashes the contents
+# of the stage's own inputs and the stamp of the stage before it, so dates
+# never trigger a rebuild.
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+SYNTH_NETLIST := $(BUILD)/synth/pbex.v
+
+$(STAMPS)/synth: FORCE
+	@$(STAMP) $@ $(RTL_FILES) $(SDC_FUNC) $(SYNTH_INPUTS)
+
+$(SYNTH_NETLIST): $(STAMPS)/synth
+	$(RUN_SYNTH) $(RTL_FILES) 2>&1 | tee $(BUILD)/logs/synth.log; exit $${PIPESTATUS[0]}
+
+synth: $(SYNTH_NETLIST)
+
+# ============================================================================
+# Floorplan: macros, pins, power grid and scan flops
+# ============================================================================
+
+$(STAMPS)/floorplan: $(STAMPS)/synth FORCE
+	@$(STAMP) $@ $< flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON)
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan | $(SYNTH_NETLIST)
+	IN_DB=$(SYNTH_NETLIST) OUT_DB=$@ $(RUN_PNR) flow/floorplan.tcl
+
+floorplan: $(BUILD)/2_floorplan.odb
+
+# ============================================================================
+# Global placement and scan chains
+# ============================================================================
+
+$(STAMPS)/place_global: $(STAMPS)/floorplan FORCE
+	@$(STAMP) $@ $< flow/place_global.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
+
+$(BUILD)/3_1_gpl.odb: $(STAMPS)/place_global | $(BUILD)/2_floorplan.odb
+	IN_DB=$(BUILD)/2_floorplan.odb OUT_DB=$@ $(RUN_PNR) flow/place_global.tcl
+
+$(BUILD)/3_1_gpl.def: $(BUILD)/3_1_gpl.odb
+	IN_DB=$< OUT_DEF=$@ $(RUN_PNR) scripts/write_def.tcl
+
+place_global: $(BUILD)/3_1_gpl.odb
+
+# ============================================================================
+# Detailed placement
+# ============================================================================
+
+$(STAMPS)/place: $(STAMPS)/place_global FORCE
+	@$(STAMP) $@ $< flow/place_detail.tcl $(FLOW_COMMON)
+
+$(BUILD)/3_2_place.odb: $(STAMPS)/place | $(BUILD)/3_1_gpl.odb
+	IN_DB=$(BUILD)/3_1_gpl.odb OUT_DB=$@ $(RUN_PNR) flow/place_detail.tcl
+
+place: $(BUILD)/3_2_place.odb
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+$(STAMPS)/cts: $(STAMPS)/place FORCE
+	@$(STAMP) $@ $< flow/cts.tcl $(FLOW_COMMON)
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts | $(BUILD)/3_2_place.odb
+	IN_DB=$(BUILD)/3_2_place.odb OUT_DB=$@ $(RUN_PNR) flow/cts.tcl
+
+cts: $(BUILD)/4_cts.odb
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+$(STAMPS)/route: $(STAMPS)/cts FORCE
+	@$(STAMP) $@ $< flow/route.tcl $(FLOW_COMMON)
+
+$(BUILD)/5_route.odb: $(STAMPS)/route | $(BUILD)/4_cts.odb
+	IN_DB=$(BUILD)/4_cts.odb OUT_DB=$@ $(RUN_PNR) flow/route.tcl
+
+route: $(BUILD)/5_route.odb
+
+# ============================================================================
+# Finishing: fill, final checks and the database that sign-off reads
+# ============================================================================
+
+FINAL_DB := $(BUILD)/final/pbex.odb
+
+$(STAMPS)/final: $(STAMPS)/route FORCE
+	@$(STAMP) $@ $< flow/finish.tcl scripts/write_def.tcl $(FLOW_COMMON)
+
+$(FINAL_DB): $(STAMPS)/final | $(BUILD)/5_route.odb
+	@mkdir -p $(@D)
+	IN_DB=$(BUILD)/5_route.odb OUT_DB=$@ $(RUN_PNR) flow/finish.tcl
+	IN_DB=$@ OUT_DEF=$(BUILD)/final/pbex.def $(RUN_PNR) scripts/write_def.tcl
+
+final: $(FINAL_DB)
+
+# ============================================================================
+# GDS merge
+# ============================================================================
+
+FINAL_GDS := $(BUILD)/final/pbex.gds
+
+$(STAMPS)/gds: $(STAMPS)/final FORCE
+	@$(STAMP) $@ $< scripts/def_to_gds.py
+
+$(FINAL_GDS): $(STAMPS)/gds | $(FINAL_DB)
+	klayout -zz -rd in_def=$(BUILD)/final/pbex.def -rd out_gds=$@ -r scripts/def_to_gds.py
+
+gds: $(FINAL_GDS)
+
+# ============================================================================
+# Hand-off views: LEF, Liberty for each corner, netlist, SPEF and SDC
+# ============================================================================
+
+VIEWS   := $(BUILD)/views
+CORNERS := slow typ fast
+
+$(STAMPS)/views: $(STAMPS)/final FORCE
+	@$(STAMP) $@ $< scripts/write_views.tcl scripts/write_liberty.tcl $(SDC_SHIFT)
+
+$(VIEWS)/pbex.lef: $(STAMPS)/views | $(FINAL_DB)
+	@mkdir -p $(@D)
+	IN_DB=$(FINAL_DB) OUT_DIR=$(VIEWS) $(RUN_PNR) scripts/write_views.tcl
+
+# Each corner is written in a session of its own, since a session with
+# several corners loaded gives every view the slow clock-to-output times.
+$(VIEWS)/pbex_%.lib: $(VIEWS)/pbex.lef
+	IN_DB=$(FINAL_DB) OUT_DIR=$(VIEWS) CORNER=$* $(RUN_PNR) scripts/write_liberty.tcl
+
+views: $(FINAL_GDS) $(VIEWS)/pbex.lef $(foreach corner,$(CORNERS),$(VIEWS)/pbex_$(corner).lib)
+
+# ============================================================================
+# Checks of the placed design
+# ============================================================================
+
+check-placed: $(BUILD)/3_1_gpl.odb
+	IN_DB=$< $(RUN_PNR) scripts/check_placed.tcl
+
+check-floorplan: $(BUILD)/3_1_gpl.odb
+	IN_DB=$< $(RUN_PNR) scripts/check_floorplan.tcl
+
+$(STAMPS)/eqcheck: $(STAMPS)/place_global FORCE
+	@$(STAMP) $@ $< $(EQCHECK_INPUTS)
+
+$(BUILD)/eqcheck/passed: $(STAMPS)/eqcheck | $(BUILD)/3_1_gpl.odb
+	$(RUN_EQCHECK) $(BUILD)/3_1_gpl.odb $(BUILD)/synth/stages $(RTL_FILES)
+
+eqcheck: $(BUILD)/eqcheck/passed
+
+early: $(BUILD)/3_1_gpl.def
+	signoff run $(SIGNOFF_CFG) --early $< --out build/signoff/early
+
+# ============================================================================
+# Simulation
+# ============================================================================
+
+BENCH_TOP   := $(shell python3 scripts/design.py bench_top)
+BENCH_FILES := $(shell python3 scripts/design.py bench_files)
+BENCH_INC   := $(addprefix -I ,$(shell python3 scripts/design.py bench_inc))
+
+sim:
+	python3 scripts/design.py plusargs | while read -r plusargs; do \
+	  $(RUN_SIM) --top $(BENCH_TOP) $(BENCH_INC) $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS) \
+	    $$plusargs +period_ns=8.1169 || exit 1; \
+	done
+
+# ============================================================================
+# Sign-off and continuous integration
+# ============================================================================
+
+signoff: views
+	signoff run $(SIGNOFF_CFG) --out build/signoff/pbex
+
+ci:
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench --out build/signoff/ci
+	$(MAKE) check-placed
+	$(MAKE) eqcheck
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,27 @@
+#!/usr/bin/env python3
+# ============================================================================
+# design.py : fields of design.json for make
+# ============================================================================
+# Usage: design.py files | inc | bench_top | bench_files | bench_inc | plusargs
+
+import json
+import sys
+
+FIELDS = {
+    "files":       lambda design: design["files"],
+    "inc":         lambda design: design["inc"],
+    "bench_top":   lambda design: [design["bench"]["top"]],
+    "bench_files": lambda design: design["bench"]["files"],
+    "bench_inc":   lambda design: design["bench"]["inc"],
+    "plusargs":    lambda design: design["bench"]["plusargs"],
+}
+
+if len(sys.argv) != 2 or sys.argv[1] not in FIELDS:
+    sys.exit("usage: design.py " + " | ".join(FIELDS))
+
+with open("design.json") as handle:
+    values = FIELDS[sys.argv[1]](json.load(handle))
+
+# Plusargs may hold spaces, so they come one run a line
+separator = "\n" if sys.argv[1] == "plusargs" else " "
+print(separator.join(values))
