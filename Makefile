@@ -13,6 +13,7 @@ SDC_FUNC    := constraints/pbex_func.sdc
 SDC_SHIFT   := constraints/pbex_shift.sdc
 FLOW_COMMON  = flow/settings.tcl flow/common.tcl $(SDC_FUNC) $(PNR_INPUTS)
 SIGNOFF_CFG := signoff/pbex.toml
+SIGNOFF_OUT ?= build/signoff
 STAMPS      := $(BUILD)/stamps
 STAMP       := python3 scripts/stamp.py
 
@@ -177,7 +178,7 @@ $(BUILD)/eqcheck/passed: $(STAMPS)/eqcheck | $(BUILD)/3_1_gpl.odb
 eqcheck: $(BUILD)/eqcheck/passed
 
 early: $(BUILD)/3_1_gpl.def
-	signoff run $(SIGNOFF_CFG) --early $< --out build/signoff/early
+	signoff run $(SIGNOFF_CFG) --early $< --out $(SIGNOFF_OUT)/early
 
 # ============================================================================
 # Simulation
@@ -198,10 +199,10 @@ sim:
 # ============================================================================
 
 signoff: views
-	signoff run $(SIGNOFF_CFG) --out build/signoff/pbex
+	signoff run $(SIGNOFF_CFG) --out $(SIGNOFF_OUT)/pbex
 
 ci:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench --out build/signoff/ci
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci
 	$(MAKE) check-placed
 	$(MAKE) eqcheck
 	$(MAKE) early
