@@ -2,7 +2,9 @@
 # tools.mk : commands and options of the team's four tools
 # ============================================================================
 # Included by the top-level Makefile, which names none of the tools itself.
-# Each RUN_ variable is a command to which the Makefile adds its inputs.
+# Each RUN_ variable is a command to which the Makefile adds its inputs, and
+# each _INPUTS list joins the content stamp of its stage. The runners'
+# thread counts do not change their results, so this file is no stamp input.
 
 # ============================================================================
 # Synthesis
@@ -10,7 +12,7 @@
 
 # The script reads SDC_FUNC and writes into $(BUILD)/synth
 RUN_SYNTH     = gatesyn tools/synth.tcl
-SYNTH_INPUTS  = tools/synth.tcl tools/tools.mk
+SYNTH_INPUTS  = tools/synth.tcl
 
 # ============================================================================
 # Place and route
@@ -18,7 +20,6 @@ SYNTH_INPUTS  = tools/synth.tcl tools/tools.mk
 
 # OpenROAD Tcl scripts run to the end, with a log beside the stage's output
 RUN_PNR       = laypnr -exit -no_splash -threads $(THREADS) -log $(BUILD)/logs/$(notdir $@).log
-PNR_INPUTS    = tools/tools.mk
 
 # ============================================================================
 # Simulation
@@ -59,4 +60,4 @@ RUN_SCAN_SHIFT  = $(RUN_SIM_X) --top scan_shift_tb tb/scan_shift_tb.sv
 
 # Arguments: placed database, folder of the synthesis stages, RTL files
 RUN_EQCHECK    = tools/eqcheck/run.sh
-EQCHECK_INPUTS = tools/eqcheck/run.sh tools/eqcheck/pbex.yaml tools/eqcheck/write_netlist.tcl tools/tools.mk
+EQCHECK_INPUTS = tools/eqcheck/run.sh tools/eqcheck/pbex.yaml tools/eqcheck/write_netlist.tcl
