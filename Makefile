@@ -11,7 +11,7 @@ include tools/tools.mk
 RTL_FILES   := $(shell python3 scripts/design.py files)
 SDC_FUNC    := constraints/pbex_func.sdc
 SDC_SHIFT   := constraints/pbex_shift.sdc
-FLOW_COMMON  = flow/settings.tcl flow/common.tcl $(SDC_FUNC) $(PNR_INPUTS)
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(SDC_FUNC)
 SIGNOFF_CFG := signoff/pbex.toml
 SIGNOFF_OUT ?= build/signoff
 STAMPS      := $(BUILD)/stamps
