@@ -1,0 +1,155 @@
+======================================
+Pokhara-BEX: Physical Implementation
+======================================
+
+1. Design
+=========
+
+Pokhara-BEX is implemented flat as one level, ``pbex``, in IHP SG13G2 with the
+kit's standard cells and nine single-port SRAM macros. Signals route on Metal1
+to Metal5, the block's supply pins are TopMetal1 straps, and TopMetal2 is left
+to the chip. Because there is one level, no flat timing across a hierarchy
+applies. The flow is the project's own Tcl, one script a stage with a saved
+database, driven by make. ``tools/README.rst`` names the tool that runs each
+step.
+
+2. Sizes
+========
+
+2.1 Lane count
+--------------
+
+``LANES`` sets the number of gather lanes. The first synthesis at ``LANES = 2``
+gave the counts below. One lane, a permutation engine and a soft demapper,
+synthesizes to about 7,700 cells, most of it the demapper's four 12 by 17
+multipliers.
+
+.. table:: Cell count by lane setting
+
+   =========  =======================  ==========================================
+   LANES      Cells (synthesis)        Source
+   =========  =======================  ==========================================
+   1          about 25,500 (estimate)  2-lane count less one lane; not built
+   2          33,191 (31,641 without   First full synthesis, registers kept by
+              buffers)                 name and polarity
+   3          about 40,900 (estimate)  2-lane count plus one lane; not built
+   =========  =======================  ==========================================
+
+Two lanes come nearest the 31,000 cells of the plan and meet the throughput
+target. The gather schedule of the specification (section 4.4) is written for
+two lanes, one a symbol of a PUSC slot, so the other settings were estimated and
+not built.
+
+2.2 Outline
+-----------
+
+The outline was recomputed from the first full synthesis. The contributions
+below, at 53% utilization in a core of 1.6:1, give 3.68 mm2.
+
+.. table:: Outline derivation
+
+   ==============================================  =============
+   Contribution                                    Area (mm2)
+   ==============================================  =============
+   Synthesized standard cells                      0.514
+   Scan swap, 5,132 flops at 16.3 um2              0.084
+   Tie cells on unused macro pins                  0.033
+   Repair in placement                             0.034
+   Clock tree and hold cells (estimate)            0.035
+   Nine macros                                     1.251
+   Total, divided by 0.53                          3.68
+   ==============================================  =============
+
+The core is 2,426.88 by 1,515.78 um (5,056 sites by 401 rows), a ratio of
+1.601. The outline is fixed at RTL freeze from the first routed database.
+
+3. Floorplan
+============
+
+3.1 Column array
+----------------
+
+The eight column macros form two macro columns and four rows in the west and
+centre of the core. The rows face each other in pairs, so that the pins of each
+pair open into one horizontal channel. The table gives each row.
+
+.. table:: Column macro rows
+
+   ======  ============  ===========  ========  ===================
+   Row     Orientation   Pins face    Channel   Columns (bank)
+   ======  ============  ===========  ========  ===================
+   1       R0            south        A         0 and 1 (bank 0)
+   2       MX            north        A         0 and 1 (bank 1)
+   3       R0            south        B         2 and 3 (bank 0)
+   4       MX            north        B         2 and 3 (bank 1)
+   ======  ============  ===========  ========  ===================
+
+Channels A and B are about 150 um high. They hold the read capture registers,
+the address and control muxes, the hold buffers and the leaf clock buffers of
+their four macros. Rows 2 and 3 stand back to back with a 20 um gap under a
+hard placement blockage. The two macro columns stand 40 um apart, and that
+channel carries the clock trunk under a soft blockage. A 120 um strip on the
+west holds the column writer.
+
+3.2 Regions and pins
+--------------------
+
+The regions follow the data flow. The east region holds the lane select,
+permutation engines, demappers and packer. The burst table macro stands R0 in
+the north-east corner with its pins facing down, above the map parser and the
+slot sequencer. The pins are placed by prefix as listed below.
+
+.. table:: Pin sides
+
+   ==========================  ======  =====================================
+   Ports                       Edge    Position
+   ==========================  ======  =====================================
+   ``eq_*``                    West    Middle, between the two channels
+   ``map_*``                   East    Upper half
+   ``llr_*``                   East    Middle
+   ``s_axi_*``                 North   West of centre
+   ``clk``, ``rst_n``,         North   Centre
+   ``scan_*``
+   ==========================  ======  =====================================
+
+3.3 Power grid
+--------------
+
+Metal1 and Metal5 are both horizontal in this kit. The Metal1 rails therefore
+join vertical TopMetal1 straps through via stacks, and horizontal Metal5 straps
+run only over the macros, where they cross the macros' vertical Metal4 supply
+pins and join TopMetal1. The TopMetal1 straps are the block's supply pins. The
+static drop limit of 3% a rail is shared with the chip's grid above.
+
+4. Timing budgets
+=================
+
+The setup budget at the slow corner is 8.117 ns less 0.25 ns of uncertainty,
+or 7.867 ns, before the 5% derate. The column SRAM read path is the tightest.
+Clock to ``A_DOUT`` is 6.48 ns at the slow corner and 6.80 ns with the late
+derate, and a scan flop needs about 0.37 ns of setup, which leaves about 0.68 ns
+for the wire and the skew between the SRAM clock pin and the capture flop. The
+read data is therefore captured by a flop beside each macro with no logic
+between.
+
+The SRAM inputs need hold of 1.05 ns on ``A_DIN`` and 0.85 ns on ``A_ADDR`` at
+the slow corner (0.41 ns and 0.34 ns at the fast corner), against a flop
+clock-to-output of 0.27 ns at slow and about 0.12 ns at fast. The launching
+registers lie in the writer and the lanes, away from the SRAM clock pins, so
+about two delay cells are planned on each data input, about 4% of cell area
+against the 10% hold-buffer limit.
+
+5. Clock trees and test
+=======================
+
+The clock ports enter at the north edge's centre. The core tree reaches about
+5,100 registers and the nine macro clock pins, with an insertion delay of at
+most 2.7 ns and a skew of at most 0.6 ns, both measured by the project's clock
+tree script over every sink of the core clock. The AXI tree is balanced to the
+core tree, because the crossings between the domains have little hold margin at
+the fast corner.
+
+Every flop is swapped for ``sg13g2_sdfrbp_1`` after the floorplan, and eight
+chains are stitched by location after global placement. Chains 0 to 6 hold the
+core domain and chain 7 the AXI domain, so no chain crosses clocks.
+``scan_en`` is buffered as a tree.
