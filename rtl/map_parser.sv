@@ -797,7 +797,8 @@ module map_parser
     .read_data  (bt_read_data)
   );
 
-  table_port_free : assert property (@(posedge clk) !(table_write && bt_read))
+  a_table_port_free: assert property (@(posedge clk) disable iff (!rst_n)
+    !(table_write && bt_read))
     else $error("burst table read while the parser writes it");
 
 endmodule

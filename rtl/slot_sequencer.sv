@@ -969,9 +969,13 @@ module slot_sequencer
   // Checks
   // ==========================================================================
   // Next slot of the row and first slot of a ready row follow without a gap
-  assert final (!(advance && slot_final && !stop && remaining_any) || take_slot);
-  assert final (!(slot_final && next_ready && !next_empty) || take_row);
+  a_slot_no_gap: assert property (@(posedge clk) disable iff (!rst_n)
+    !(advance && slot_final && !stop && remaining_any) || take_slot);
 
-  assert final (!(step[0].valid && step[1].valid) || step[0].column != step[1].column);
+  a_row_no_gap: assert property (@(posedge clk) disable iff (!rst_n)
+    !(slot_final && next_ready && !next_empty) || take_row);
+
+  a_lanes_apart: assert property (@(posedge clk) disable iff (!rst_n)
+    !(step[0].valid && step[1].valid) || step[0].column != step[1].column);
 
 endmodule
