@@ -143,13 +143,15 @@ ends or is aborted.
 ---------------
 
 A frame starts when the writer accepts a beat with ``eq_frame_start``. That beat
-must also carry ``eq_symbol_start``. The frame is taken only if the CONTROL
-enable bit is set and the AXI domain is out of reset, and only once the previous
-frame has ended. Until then the beat waits with ``eq_ready`` low, except in the
-case of section 8.3. The segment and IDcell are copied from the AXI registers
-into the core when the frame starts and stay fixed for the frame. Beats of a
-frame that was not taken, and beats after a frame has ended, are accepted and
-dropped until the next ``eq_frame_start``.
+must also carry ``eq_symbol_start``. While the previous frame is still in
+progress, the beat waits with ``eq_ready`` low, except for the case of cause CUT
+(section 9). Once no frame is in progress the beat is accepted. The frame is
+taken if the CONTROL enable bit is set and the AXI domain is out of reset, and
+is otherwise dropped, so a block that software has not enabled never stalls
+the equalizer. The segment and IDcell are copied from the AXI registers into
+the core when the frame starts and stay fixed for the frame. Beats of a frame
+that was not taken, and beats after a frame has ended, are accepted and dropped
+until the next ``eq_frame_start``.
 
 4.2 Three passes
 ----------------
