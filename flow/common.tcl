@@ -114,16 +114,24 @@ proc report_stage_timing {stage} {
 # Options of the router's own
 # ============================================================================
 
-# Options beyond OpenROAD's, by command, kept with the tools
+# Options and commands beyond OpenROAD's, kept with the tools
 set router_options [dict create]
 set router_hooks [file join [file dirname $flow_dir] tools pnr_hooks.tcl]
 if {[file exists $router_hooks]} {
   source $router_hooks
 }
 
-proc router_options {command} {
-  if {[dict exists $::router_options $command]} {
-    return [dict get $::router_options $command]
+# Options by command, or by step where one command serves several steps
+proc router_options {key} {
+  if {[dict exists $::router_options $key]} {
+    return [dict get $::router_options $key]
   }
   return ""
+}
+
+# Commands of the router's own that follow a step, where the hooks give some
+proc router_hook {step} {
+  if {[info procs ::${step}_hook] ne ""} {
+    ::${step}_hook
+  }
 }

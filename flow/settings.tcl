@@ -218,3 +218,24 @@ set axi_delay_max_cells  40
 set setup_margin         0.10
 set hold_margin          0.10
 set hold_buffer_percent  20
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Share of each layer's tracks that global routing leaves free. The usual
+# reserve (0.65 on Metal2, 0.5 on Metal3, 0.15 above) overflowed by 2,957
+# tracks in the vertical channel, and any reserve on Metal2 left overflow.
+set layer_adjustments {
+  Metal2  0.00
+  Metal3  0.00
+  Metal4  0.00
+  Metal5  0.00
+}
+
+set route_setup_margin   0.05
+set antenna_cell         sg13g2_antennanp
+set antenna_margin       10
+set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set bottom_route_layer   Metal1
+set route_seed           1
