@@ -417,6 +417,11 @@ The DL-MAP returns as one message, its last byte with ``map_last``.
    LEN-4 to LEN-1  CRC-32   IEEE 802.3 CRC-32 over bytes 0 to LEN - 5
    ==============  =======  =============================================================
 
+The header is the standard's generic MAC header. HT is bit 7 of byte 0, CI is
+bit 6 of byte 1, and LEN is bits 2 to 0 of byte 1 followed by byte 2. The IE
+area ends with a padding nibble when it holds an odd number of nibbles. A single
+nibble left after the last IE is taken as padding, whatever its value.
+
 The CRC-32 is the one of IEEE 802.3: polynomial 0x04C11DB7, initial value all
 ones, each byte taken least significant bit first, result complemented and sent
 least significant byte first.
@@ -462,6 +467,12 @@ zones. The first cause found is counted.
   height, or has subchannels beyond the zone's count.
 * A rectangle of the first zone starts before row ``Rm``, or in row ``Rm`` at a
   subchannel not above ``Xm``.
+
+The first zone counts toward the eight zones. The checks do not compare a
+rectangle with the FCH slots. A map whose rectangle in row 0 covers FCH
+subchannels above ``Xm`` has those slots gathered as data. Where a later
+rectangle takes the last slot of an earlier one, the earlier burst's last beat
+carries no ``llr_last``.
 
 A bad HCS aborts with cause HCS once byte 5 is taken, and a bad CRC-32 with
 cause CRC at the last byte. The rest of an aborted message is accepted and
