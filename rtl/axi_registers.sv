@@ -134,6 +134,11 @@ module axi_registers
   assign read_abort = read_word - WORD_ABORT_FIRST;
   assign read_profile = read_word - WORD_PROFILE_FIRST;
 
+  // Profiles padded to sixteen entries, so no address reads past the table
+  logic [15:0][1:0] profile_table;
+
+  assign profile_table = {6'd0, profile};
+
   // Core status reads as zero while the core is in reset
   always_comb begin
     read_value = 16'd0;
@@ -150,7 +155,7 @@ module axi_registers
     end else if (read_word >= WORD_ABORT_FIRST && read_word <= WORD_ABORT_LAST) begin
       read_value[7:0] = core_up ? status.aborts[read_abort[2:0]] : 8'd0;
     end else if (read_word >= WORD_PROFILE_FIRST && read_word <= WORD_PROFILE_LAST) begin
-      read_value[1:0] = profile[read_profile[3:0]];
+      read_value[1:0] = profile_table[read_profile[3:0]];
     end
   end
 

@@ -400,6 +400,11 @@ module map_parser
   logic        event_zone;
   logic        event_length_ok;
   logic [3:0]  event_diuc;
+
+  // Profiles padded to sixteen entries, so no DIUC reads past the table
+  logic [15:0][1:0] profile_table;
+
+  assign profile_table = {6'd0, cfg.profile};
   logic [31:2] event_body;
 
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -528,7 +533,7 @@ module map_parser
         candidate_symbols     <= rect_symbols;
         candidate_subchannels <= rect_subchannels;
         candidate_boost       <= event_body[17:15];
-        candidate_modulation  <= cfg.profile[event_diuc];
+        candidate_modulation  <= profile_table[event_diuc];
         candidate_entry       <= '{start:      event_body[31:24],
                                    perm:       new_perm_field == 2'd3 ? PERM_AMC : new_perm_field,
                                    permbase:   event_body[16:12],
