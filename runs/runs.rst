@@ -1,0 +1,23 @@
+==================
+Pokhara-BEX: Runs
+==================
+
+1. Runs
+=======
+
+Each run below is named by its date and stage and was made from the commit
+given. Slack is at the slow corner for setup and at the fast corner for hold,
+from the flow's own reports unless the sign-off command is named. Area is the
+standard-cell area without fill. Records of the runs that decided something
+follow the table.
+
+.. table:: Runs of revision A
+
+   =========================  ========  ===========  =========  =========  ========  ==========  =======  ===========  =====================================
+   Run                        Commit    Stage        WNS (ns)   TNS (ns)   Hold      Overflow    DRC      Area (um2)   Record
+   =========================  ========  ===========  =========  =========  ========  ==========  =======  ===========  =====================================
+   20261220-synth             a1767f0   synthesis    +0.11 (e)  0          n/a       n/a         n/a      517,190      ``20261220-first-synthesis.rst``
+   20261220-place             a1767f0   placement    +0.366     0          n/a       n/a         n/a      674,523      ``20261220-first-placement.rst``
+   =========================  ========  ===========  =========  =========  ========  ==========  =======  ===========  =====================================
+
+(e) is the synthesis tool's estimate of the layout.
