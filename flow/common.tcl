@@ -66,6 +66,14 @@ proc set_kit_parasitics {} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
+# Via resistance as sign-off extracts it, in the resistance unit of the
+# libraries (kilohms)
+proc set_kit_via_resistance {} {
+  foreach {layer ohms} $::via_resistance {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+  }
+}
+
 # ============================================================================
 # Checkpoints
 # ============================================================================

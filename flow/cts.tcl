@@ -5,6 +5,7 @@
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 
 load_checkpoint
+set_kit_via_resistance
 router_hook parasitics
 
 set block [ord::get_db_block]

@@ -6,6 +6,7 @@ source [file join [file dirname [file normalize [info script]]] common.tcl]
 
 set ::clock_tree_built 1
 load_checkpoint
+set_kit_via_resistance
 router_hook parasitics
 
 set final_dir [file dirname $::env(OUT_DB)]

@@ -6,6 +6,7 @@ source [file join [file dirname [file normalize [info script]]] common.tcl]
 
 set ::clock_tree_built 1
 load_checkpoint
+set_kit_via_resistance
 router_hook parasitics
 
 set block [ord::get_db_block]
@@ -38,8 +39,13 @@ report_stage_timing 5_1_grt
 # Repair on global routes
 # ============================================================================
 
+# The mode ports are held constant, and repair leaves such nets as they are,
+# so their case is lifted for it. The scan enable tree crosses the vertical
+# channel and needs its slew repaired like any other net.
 global_route -start_incremental
+unset_case_analysis [get_ports $mode_ports]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+set_case_analysis 0 [get_ports $mode_ports]
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
@@ -128,7 +134,9 @@ if {[llength $trim] > 0} {
   unset_dont_touch [get_cells $trim]
   remove_buffers [get_cells $trim]
 }
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+unset_case_analysis [get_ports $mode_ports]
+repair_design -slew_margin $routed_slew_margin -cap_margin $repair_cap_margin
+set_case_analysis 0 [get_ports $mode_ports]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
   {*}[router_options routed_hold_repair]
 detailed_placement

@@ -197,6 +197,19 @@ set sequencer_cells      u_slot_sequencer?*
 # Clock tree
 # ============================================================================
 
+# Via resistance of the kit's technology LEF, in ohms, from the clock tree
+# on. The platform's RC script sets a tenth of it, while sign-off extracts
+# with the kit's values, which put a long detoured net at 1.99 ns of slew
+# where the flow saw 1.11 ns.
+set via_resistance {
+  Via1     20.0
+  Via2     20.0
+  Via3     20.0
+  Via4     20.0
+  TopVia1   4.0
+  TopVia2   2.2
+}
+
 # The Liberty fanout limit of 8 holds on clock nets too
 set clock_root_buffer    sg13g2_buf_16
 set clock_buffers        {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -208,7 +221,7 @@ set clock_skew_target    0.35
 
 # Delay chain at the root of the AXI tree, sized to the core tree's mean at
 # the fast corner, where the crossings have the least hold margin. The chain
-# has no wire delay, so at the slow corner it lands about 0.18 ns later than
+# has no wire delay, so at the slow corner it lands about 0.12 ns later than
 # the core tree, and hold repair covers the few paths that this affects.
 set gap_corner           fast
 set axi_delay_cell       sg13g2_buf_8
@@ -234,8 +247,14 @@ set layer_adjustments {
 }
 
 set route_setup_margin   0.05
+set mode_ports           {scan_en scan_mode}
 set antenna_cell         sg13g2_antennanp
 set antenna_margin       10
 set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set bottom_route_layer   Metal1
 set route_seed           1
+
+# Sign-off's slow corner extracts about 11% more resistance and capacitance
+# than the flow, so a wire's slew grows about a quarter. Repair on the routed
+# design keeps that much of the limit in hand.
+set routed_slew_margin   25
