@@ -30,7 +30,7 @@ estimate_parasitics -placement
 # AXI tree latency
 # ============================================================================
 
-# The AXI tree reaches 57 registers and comes out about 0.7 ns earlier than
+# The AXI tree reaches 57 registers and comes out about 0.55 ns earlier than
 # the core tree at the fast corner, which the AXI-to-core crossings cannot
 # hold. A chain of buffers at its root delays it to the core tree's mean, so
 # that both trees scale alike between the corners.
