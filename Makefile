@@ -89,7 +89,7 @@ place: $(BUILD)/3_2_place.odb
 # ============================================================================
 
 $(STAMPS)/cts: $(STAMPS)/place FORCE
-	@$(STAMP) $@ $< flow/cts.tcl $(FLOW_COMMON)
+	@$(STAMP) $@ $< flow/cts.tcl flow/common.tcl tools/pnr_hooks.tcl $(FLOW_COMMON)
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts | $(BUILD)/3_2_place.odb
 	IN_DB=$(BUILD)/3_2_place.odb OUT_DB=$@ $(RUN_PNR) flow/cts.tcl
@@ -101,7 +101,7 @@ cts: $(BUILD)/4_cts.odb
 # ============================================================================
 
 $(STAMPS)/route: $(STAMPS)/cts FORCE
-	@$(STAMP) $@ $< flow/route.tcl $(FLOW_COMMON)
+	@$(STAMP) $@ $< flow/route.tcl flow/common.tcl tools/pnr_hooks.tcl $(FLOW_COMMON)
 
 $(BUILD)/5_route.odb: $(STAMPS)/route | $(BUILD)/4_cts.odb
 	IN_DB=$(BUILD)/4_cts.odb OUT_DB=$@ $(RUN_PNR) flow/route.tcl
@@ -115,12 +115,15 @@ route: $(BUILD)/5_route.odb
 FINAL_DB := $(BUILD)/final/pbex.odb
 
 $(STAMPS)/final: $(STAMPS)/route FORCE
-	@$(STAMP) $@ $< flow/finish.tcl scripts/write_def.tcl $(FLOW_COMMON)
+	@$(STAMP) $@ $< flow/finish.tcl flow/common.tcl tools/pnr_hooks.tcl scripts/write_def.tcl \
+	  scripts/layout_image.tcl $(FLOW_COMMON)
 
 $(FINAL_DB): $(STAMPS)/final | $(BUILD)/5_route.odb
 	@mkdir -p $(@D)
 	IN_DB=$(BUILD)/5_route.odb OUT_DB=$@ $(RUN_PNR) flow/finish.tcl
 	IN_DB=$@ OUT_DEF=$(BUILD)/final/pbex.def $(RUN_PNR) scripts/write_def.tcl
+	DEF=$(BUILD)/final/pbex.def IMAGE=$(BUILD)/final/pbex.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash scripts/layout_image.tcl
 
 final: $(FINAL_DB)
 
