@@ -23,7 +23,8 @@ $(shell mkdir -p $(BUILD)/logs $(STAMPS))
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place_global place cts route final gds views \
-        eqcheck early check-placed check-floorplan sim signoff ci clean FORCE
+        eqcheck early check-placed check-floorplan sim signoff ci ci-signoff clean FORCE \
+        clock-tree utilization hold-buffers revb-estimate xprop scan-shift
 
 all: final
 
@@ -201,15 +202,60 @@ sim:
 # Sign-off and continuous integration
 # ============================================================================
 
+# The project's own checks of the routed layout read the parasitics that the
+# sign-off run extracted for each corner.
+PARASITICS := $(SIGNOFF_OUT)/pbex/parasitics
+FINAL_DEF  := $(BUILD)/final/pbex.def
+LAYOUT_RUN := openroad -exit -no_splash -threads $(THREADS)
+
+clock-tree:
+	DEF=$(FINAL_DEF) SPEF=$(PARASITICS)/slow_1p08V_125C.spef CORNER=slow $(LAYOUT_RUN) scripts/clock_tree.tcl
+	DEF=$(FINAL_DEF) SPEF=$(PARASITICS)/fast_1p32V_m40C.spef CORNER=fast $(LAYOUT_RUN) scripts/clock_tree.tcl
+
+utilization:
+	DEF=$(FINAL_DEF) STAGE=routed $(LAYOUT_RUN) scripts/utilization.tcl
+
+hold-buffers:
+	DEF=$(FINAL_DEF) $(LAYOUT_RUN) scripts/hold_buffers.tcl
+
+revb-estimate:
+	DEF=$(FINAL_DEF) SPEF=$(PARASITICS)/slow_1p08V_125C.spef $(LAYOUT_RUN) scripts/revb_estimate.tcl
+
+xprop:
+	$(RUN_XPROP) $(RTL_FILES) $(KIT_SIM_MODELS)
+
+scan-shift:
+	chains=$$(python3 scripts/scan_chains.py $(BUILD)/final/pbex.v --order $(BUILD)/scan_chains.txt) || exit 1; \
+	$(RUN_SCAN_SHIFT) $(BUILD)/final/pbex.v $(KIT_SIM_MODELS) $$chains
+
+OWN_CHECKS := clock-tree utilization hold-buffers revb-estimate xprop scan-shift
+
 signoff: views
 	signoff run $(SIGNOFF_CFG) --out $(SIGNOFF_OUT)/pbex
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "own check failed: $$check"; }; \
+	done; \
+	test $$failed -eq 0
+
+# Each step runs even when an earlier one fails, and the last line counts them
+CI_STEPS := ci-signoff check-placed eqcheck early check-floorplan
+
+ci-signoff:
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci
 
 ci:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci
-	$(MAKE) check-placed
-	$(MAKE) eqcheck
-	$(MAKE) early
-	$(MAKE) check-floorplan
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "ci step failed: $$step"; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(BUILD)

@@ -45,3 +45,7 @@ scheme = "other"
 from   = ["rst_n", "s_axi_aresetn"]
 modes  = ["shift"]
 reason = "in shift mode the tester drives both resets as timed inputs and scan_mode bypasses the synchronizers"
+
+# Decks: the kit's main rules, as at a release of a design over 10,000 cells
+[decks]
+extra_rules = false
