@@ -10,7 +10,9 @@ requirements and the plan, and a second time by reading the plan against the
 requirements. Each finding below is a failing case that was shown on the plan,
 with its fix and the test or run that covers it. Bench runs are named by their
 plusargs (``test=NAME``) in the testbench. The status column gives the result on
-the current design and names the run record where a run decided it.
+the current design: the bench runs of the sign-off run of run 20261220-route,
+the sign-off checks of that run, and the project's own scripts on its routed
+database (``runs/20261220-route.rst``).
 
 2. First review
 ===============
@@ -18,60 +20,112 @@ the current design and names the run record where a run decided it.
 The findings of the first review are listed below. DR-1 to DR-11 are serious and
 DR-12 to DR-16 minor.
 
-.. table:: First review
+.. list-table:: First review
+   :header-rows: 1
+   :widths: 6 7 27 27 19 9
 
-   =====  ========  ========================================  ==========================================  ==============================  ==========
-   Item   Severity  Failing case                              Fix                                         Covered by                      Status
-   =====  ========  ========================================  ==========================================  ==============================  ==========
-   DR-1   Serious   A DL-MAP of 52 slots fills all four       FCH and DL-MAP gathered pair by pair as     Bench ``test=long_maps``        Open
-                    columns, and one of 76 slots needs        pairs fill; a column is freed once every
-                    symbol 6 while columns 0 to 3 wait for    slot in it is gathered; only the pair of
-                    it, so the ring deadlocks                 the last map slot waits
-   DR-2   Serious   A map with a bad HCS or CRC-32, too       Abort path for every cause, including a     Bench ``test=aborts``           Open
-                    many IEs, an IE past the message, or no   map that does not return within 25,344
-                    reply holds its columns until reset       cycles; the next frame is extracted
-   DR-3   Serious   Two lanes on two symbols cannot give      Beat order within a slot is the lanes'      Every bench run checks the      Open
-                    the standard's order within a PUSC slot   order, stated in the specification         model's order
-                    without a slot-sized buffer               (section 7.1) and the integration notes
-   DR-4   Serious   The first pair of a frame carries FCH,    ``drain_cycles`` is measured over pairs     Bench ``test=workload``,        Open
-                    DL-MAP and data in three passes and       that hold data bursts only                  goal ``bench_drain_cycles``
-                    cannot drain in 720 cycles
-   DR-5   Serious   Walking one rectangle at a time needs     Slot rows walked in time order, every       Bench ``test=bursts``           Open
-                    symbol 7 while symbols 3 and 4 still      rectangle of a row by subchannel offset,
-                    hold another burst, so the ring           owner table built during the previous
-                    deadlocks                                 row
-   DR-6   Serious   AMC 2x3 needs three columns at once       The drain takes as many columns as the     Bench ``test=zones``            Open
-                                                              row has symbols; lanes share the third
-                                                              AMC column in disjoint steps; FUSC runs
-                                                              at one subcarrier a cycle
-   DR-7   Serious   A QPSK beat takes three gather cycles,    Latency counted from the last gather        RTL assertion in the packer,    Open
-                    so its first address reaches              address of a beat; every slot fills         active in every bench run
-                    ``llr_data`` after 9 cycles               whole beats
-   DR-8   Serious   A profile read live from the AXI domain   Modulation copied into the burst table;     Bench ``test=resets``           Open
-                    changes constellation in mid-slot, and    any AXI reset aborts the frame; core
-                    an AXI reset clears it mid-burst          status reads zero in core reset; each
-                                                              domain sees the other's reset
-   DR-9   Serious   FCH position and the first zone's         AXI registers for segment and IDcell,      Bench ``test=segments``         Open
-                    DL_PermBase depend on segment and         copied at frame start
-                    IDcell
-   DR-10  Serious   Metal1 and Metal5 are both horizontal,    Rails joined to vertical TopMetal1 straps;  Sign-off grid and IR checks     Open
-                    so Metal5 straps leave channel rails      Metal5 straps only over the macros          on the routed layout
-                    floating
-   DR-11  Serious   An outline sized from the pre-scan        Outline from synthesized area plus the      Utilization script on the       Open
-                    netlist routes at 56%, not 53%            scan swap and clock, hold and tie cells     routed database
-   DR-12  Minor     SRAM data inputs need 1.05 ns of hold     About two delay cells a data input,         Hold-buffer area script         Open
-                    at the slow corner, not 0.85 ns           about 4% of cell area
-   DR-13  Minor     A fixed 0.3 ns SRAM clock lead uses       SRAM clock offset chosen from placed        Insertion-delay and skew        Open
-                    half the skew budget                      timing and counted in the skew budget      script
-   DR-14  Minor     AXI-to-core crossings keep only 0.05 ns   Tree latency gap bounded at each corner;    Hold slack at both corners in   Open
-                    of hold at the fast corner before tree    missing endpoints padded                    sign-off
-                    mismatch
-   DR-15  Minor     Read-data nets of 860 to 1,250 um pass    Placement room at the channels' east        Revision B estimate from the    Open
-                    1.5 ns and fail 1.0 ns transition         ends; edit count estimated from the first   first routed database
-                                                              routed database
-   DR-16  Minor     Clock to ``A_DOUT`` is 6.48 ns, not       Figure corrected; capture register beside   Placed and routed timing of     Open
-                    6.42 ns                                   the macro                                   the capture registers
-   =====  ========  ========================================  ==========================================  ==============================  ==========
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - Serious
+     - A DL-MAP of 52 slots fills all four columns, and one of 76 slots needs symbol 6 while columns 0 to 3 wait for it, so the ring deadlocks
+     - FCH and DL-MAP gathered pair by pair as pairs fill; a column is freed once every slot in it is gathered; only the pair of the last map slot waits
+     - Bench ``test=long_maps``
+     - Passed
+   * - DR-2
+     - Serious
+     - A map with a bad HCS or CRC-32, too many IEs, an IE past the message, or no reply holds its columns until reset
+     - Abort path for every cause, including a map that does not return within 25,344 cycles; the next frame is extracted
+     - Bench ``test=aborts``, ``test=format``
+     - Passed
+   * - DR-3
+     - Serious
+     - Two lanes on two symbols cannot give the standard's order within a PUSC slot without a slot-sized buffer
+     - Beat order within a slot is the lanes' order, stated in the specification (section 7.1) and the integration notes
+     - Every bench run checks the model's order
+     - Passed
+   * - DR-4
+     - Serious
+     - The first pair of a frame carries FCH, DL-MAP and data in three passes and cannot drain in 720 cycles
+     - ``drain_cycles`` is measured over pairs that hold data bursts only
+     - Bench ``test=workload``, goal ``bench_drain_cycles``
+     - Passed, 720
+   * - DR-5
+     - Serious
+     - Walking one rectangle at a time needs symbol 7 while symbols 3 and 4 still hold another burst, so the ring deadlocks
+     - Slot rows walked in time order, every rectangle of a row by subchannel offset, owner table built during the previous row
+     - Bench ``test=bursts``
+     - Passed
+   * - DR-6
+     - Serious
+     - AMC 2x3 needs three columns at once
+     - The drain takes as many columns as the row has symbols; lanes share the third AMC column in disjoint steps; FUSC runs at one subcarrier a cycle
+     - Bench ``test=zones``
+     - Passed
+   * - DR-7
+     - Serious
+     - A QPSK beat takes three gather cycles, so its first address reaches ``llr_data`` after 9 cycles
+     - Latency counted from the last gather address of a beat; every slot fills whole beats
+     - RTL assertion in the packer, active in every bench run
+     - Passed
+   * - DR-8
+     - Serious
+     - A profile read live from the AXI domain changes constellation in mid-slot, and an AXI reset clears it mid-burst
+     - Modulation copied into the burst table; any AXI reset aborts the frame; core status reads zero in core reset; each domain sees the other's reset
+     - Bench ``test=resets``
+     - Passed
+   * - DR-9
+     - Serious
+     - FCH position and the first zone's DL_PermBase depend on segment and IDcell
+     - AXI registers for segment and IDcell, copied at frame start
+     - Bench ``test=segments``
+     - Passed
+   * - DR-10
+     - Serious
+     - Metal1 and Metal5 are both horizontal, so Metal5 straps leave channel rails floating
+     - Rails joined to vertical TopMetal1 straps; Metal5 straps only over the macros
+     - Sign-off grid and IR checks on the routed layout
+     - Passed
+   * - DR-11
+     - Serious
+     - An outline sized from the pre-scan netlist routes at 56%, not 53%
+     - Outline from synthesized area plus the scan swap and clock, hold and tie cells
+     - Utilization script on the routed database
+     - Passed, 52.63%
+   * - DR-12
+     - Minor
+     - SRAM data inputs need 1.05 ns of hold at the slow corner, not 0.85 ns
+     - About two delay cells a data input, about 4% of cell area
+     - Hold-buffer area script
+     - Passed, 0.46%
+   * - DR-13
+     - Minor
+     - A fixed 0.3 ns SRAM clock lead uses half the skew budget
+     - SRAM clock offset chosen from placed timing and counted in the skew budget
+     - Insertion-delay and skew script
+     - Passed, 0.462 ns
+   * - DR-14
+     - Minor
+     - AXI-to-core crossings keep only 0.05 ns of hold at the fast corner before tree mismatch
+     - Tree latency gap bounded at each corner; missing endpoints padded
+     - Hold slack at both corners in sign-off
+     - Passed
+   * - DR-15
+     - Minor
+     - Read-data nets of 860 to 1,250 um pass 1.5 ns and fail 1.0 ns transition
+     - Placement room at the channels' east ends; edit count estimated from the first routed database
+     - Revision B estimate script
+     - Passed, 0.19%
+   * - DR-16
+     - Minor
+     - Clock to ``A_DOUT`` is 6.48 ns, not 6.42 ns
+     - Figure corrected; capture register beside the macro
+     - Sign-off slack on the capture registers
+     - Passed
 
 3. Second review
 ================
@@ -79,23 +133,66 @@ DR-12 to DR-16 minor.
 The second review worked five cases through the plan. Each held for the plan and
 was fixed in the specification.
 
-.. table:: Second review
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 6 32 32 18 9
 
-   =====  ==================================================  ==========================================  ==========================  ==========
-   Case   Failing case                                        Fix                                         Covered by                  Status
-   =====  ==================================================  ==========================================  ==========================  ==========
-   R2-1   No FCH reply: the map deadline never starts,        Cause TIMEOUT also when no FCH returns      Bench ``test=aborts``       Open
-          columns 0 and 1 stay held and the ring stops        within 25,344 cycles of symbol 2 being
-                                                              full
-   R2-2   An AXI reset outside a parse clears IDcell in       Segment and IDcell copied at frame start;   Bench ``test=resets``       Open
-          mid-burst, and one between the FCH and DL-MAP       every AXI reset aborts the frame; no
-          replies leaves a cleared profile table              frame starts until enable is set again
-   R2-3   A frame that ends early leaves a half-filled row    Cause CUT: a frame start while the frame    Bench ``test=aborts``       Open
-          and the new frame's FCH is never gathered           waits for a symbol aborts it
-   R2-4   The equalizer port does not say when a symbol is    ``eq_symbol_last`` added; a column is full  Every bench run             Open
-          complete                                            when that beat is taken; every used bin
-                                                              must be sent
-   R2-5   LLR order within a slot is defined only for         Gather schedule for PUSC, FUSC and AMC and  Every bench run             Open
-          two-layer PUSC, and the FCH's layer count is open   the layer rule stated (specification
-                                                              sections 2.4, 4.4 and 7.1)
-   =====  ==================================================  ==========================================  ==========================  ==========
+   * - Case
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R2-1
+     - No FCH reply: the map deadline never starts, columns 0 and 1 stay held and the ring stops
+     - Cause TIMEOUT also when no FCH returns within 25,344 cycles of symbol 2 being full
+     - Bench ``test=aborts``
+     - Passed
+   * - R2-2
+     - An AXI reset outside a parse clears IDcell in mid-burst, and one between the FCH and DL-MAP replies leaves a cleared profile table
+     - Segment and IDcell copied at frame start; every AXI reset aborts the frame; no frame starts until enable is set again
+     - Bench ``test=resets``
+     - Passed
+   * - R2-3
+     - A frame that ends early leaves a half-filled row and the new frame's FCH is never gathered
+     - Cause CUT: a frame start while the frame waits for a symbol aborts it
+     - Bench ``test=aborts``
+     - Passed
+   * - R2-4
+     - The equalizer port does not say when a symbol is complete
+     - ``eq_symbol_last`` added; a column is full when that beat is taken; every used bin must be sent
+     - Every bench run
+     - Passed
+   * - R2-5
+     - LLR order within a slot is defined only for two-layer PUSC, and the FCH's layer count is open
+     - Gather schedule for PUSC, FUSC and AMC and the layer rule stated (specification sections 2.4, 4.4 and 7.1)
+     - Every bench run
+     - Passed
+
+4. Known weaknesses
+===================
+
+The cases below were found by reasoning or by the verification work and are
+not fixed. Each is stated in the specification or covered by a pending item.
+
+.. list-table:: Known weaknesses
+   :header-rows: 1
+   :widths: 6 50 44
+
+   * - Item
+     - Case
+     - Handling
+   * - W-1
+     - A data rectangle of row 0 may cover FCH subchannels above ``Xm``; the checks do not compare rectangles with the FCH slots
+     - Stated in specification section 8.3; the slots are gathered as data
+   * - W-2
+     - A later rectangle that takes an earlier burst's last slot leaves that burst without ``llr_last``
+     - Stated in specification section 8.3
+   * - W-3
+     - A row that reaches beyond symbol 255 never becomes complete
+     - Frames end well before symbol 255; such a frame waits until the next frame start cuts it
+   * - W-4
+     - Five drawn mutants survive: lane 1's FUSC path is never valid, and three registers are written before any read
+     - Listed in ``signoff/pending`` with its figure
+   * - W-5
+     - A row with few slots followed by a row of many rectangles leaves a gap while the owner table is built from the burst table
+     - Throughput is stated for full PUSC rows, which meet 720 cycles
