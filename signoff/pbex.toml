@@ -46,6 +46,32 @@ from   = ["rst_n", "s_axi_aresetn"]
 modes  = ["shift"]
 reason = "in shift mode the tester drives both resets as timed inputs and scan_mode bypasses the synchronizers"
 
+# AXI4-Lite fields that the register map leaves unused
+[[allow]]
+what   = "unread_input"
+names  = [
+  "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",
+  "s_axi_wstrb[2]", "s_axi_wstrb[3]", "s_axi_wdata[5]", "s_axi_wdata[6]",
+  "s_axi_wdata[7]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]",
+  "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]",
+  "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]",
+  "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]",
+  "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]",
+  "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"
+]
+reason = "address bits 1 to 0 select bytes within a word and are ignored, and the write data and strobes of bits that no register holds are not stored"
+
+[[allow]]
+what   = "constant_output"
+names  = [
+  "s_axi_bresp", "s_axi_rresp", "s_axi_rdata[16]", "s_axi_rdata[17]",
+  "s_axi_rdata[18]", "s_axi_rdata[19]", "s_axi_rdata[20]", "s_axi_rdata[21]",
+  "s_axi_rdata[22]", "s_axi_rdata[23]", "s_axi_rdata[24]", "s_axi_rdata[25]",
+  "s_axi_rdata[26]", "s_axi_rdata[27]", "s_axi_rdata[28]", "s_axi_rdata[29]",
+  "s_axi_rdata[30]", "s_axi_rdata[31]"
+]
+reason = "every response is OKAY and no register has bits above 15"
+
 # Decks: the kit's main rules, as at a release of a design over 10,000 cells
 [decks]
 extra_rules = false
