@@ -258,3 +258,25 @@ set route_seed           1
 # than the flow, so a wire's slew grows about a quarter. Repair on the routed
 # design keeps that much of the limit in hand.
 set routed_slew_margin   25
+
+# ============================================================================
+# Revision B
+# ============================================================================
+
+# Limits of the stepping, which the constraints read in place of revision A's
+set revb_hold_uncertainty  0.06
+set revb_max_transition    1.0
+
+# Hold repair pads only the ends under this slack, which covers the 15 ps
+# by which sign-off read revision A's hold below the flow. Slew repair keeps
+# the routed margin of revision A in hand, for the same extraction gap.
+set revb_hold_margin       0.05
+
+# Rounds of sizing, repair and routing. A buffer placed by estimate can
+# land off the path of a detoured wire, and the next round sees the result.
+set revb_repair_rounds     4
+
+# Budgets in percent: cells added, resized or moved against the placed
+# cells, and hold cell area against standard-cell area
+set revb_edit_budget       3.0
+set revb_hold_area_limit   10.0
