@@ -18,6 +18,7 @@ follow the table.
    =========================  ========  ===========  =========  =========  ========  ==========  =======  ===========  =====================================
    20261220-synth             a1767f0   synthesis    +0.11 (e)  0          n/a       n/a         n/a      517,190      ``20261220-first-synthesis.rst``
    20261220-place             a1767f0   placement    +0.366     0          n/a       n/a         n/a      674,523      ``20261220-first-placement.rst``
+   20261220-route             b5b2011   sign-off     +0.445     0          +0.062    0           0        684,660      ``20261220-route.rst``
    =========================  ========  ===========  =========  =========  ========  ==========  =======  ===========  =====================================
 
 (e) is the synthesis tool's estimate of the layout.

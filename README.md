@@ -1,0 +1,92 @@
+# Pokhara-BEX
+
+Pokhara-BEX is the downlink OFDMA burst extractor of an IEEE 802.16e handset
+modem. It stores the equalized bins of four OFDMA symbols in eight column SRAMs,
+learns the frame layout from the FCH and DL-MAP that the channel decoder
+returns, gathers the data subcarriers of every burst in slot order through two
+lanes (PUSC, FUSC and AMC 2x3 permutations), demaps them to 6-bit max-log LLRs
+and sends them to the decoder in 144-bit beats tagged with their burst. It is
+implemented flat in IHP SG13G2 at 123.2 MHz with nine SRAM macros. Revision A is
+the base design, and revision B is a timing-ECO stepping on revision A's routed
+database.
+
+![Routed layout of revision A, run 20261220-route](runs/20261220-route/layout.png)
+
+## Targets and results
+
+The figures below come from run 20261220-route (commit b5b2011) and its whole
+sign-off run (`runs/20261220-route.rst`). (o) marks the project's own scripts.
+Placed cells include 5,218 scan flops, the clock trees, hold and port buffers
+and the tie cells of the macros' unused pins.
+
+| Target | Limit | Revision A | Source |
+|---|---|---|---|
+| Core clock, setup | 123.2 MHz (8.1169 ns), 250 ps uncertainty | WNS +0.445 ns (slow) | sign-off slack |
+| AXI clock | 61.6 MHz, synchronous 2:1 | met | sign-off slack |
+| Hold | 40 ps uncertainty, both corners | WNS +0.062 ns (shift, fast) | sign-off slack |
+| Max transition | 1.5 ns | met | sign-off electrical |
+| Core insertion delay (o) | 2.7 ns | 1.857 ns slow, 0.884 ns fast | `make clock-tree` |
+| Core skew (o) | 0.6 ns | 0.462 ns slow, 0.255 ns fast | `make clock-tree` |
+| Input and output delays | eq 3.2, map 4.1, llr 4.1, AXI 7.3 ns | met | sign-off slack, sdc |
+| Hold-buffer area (o) | under 10% of cell area | 0.46% | `make hold-buffers` |
+| Utilization (o) | 53% | 52.63% | `make utilization` |
+| Core aspect (o) | 1.6:1 | 1.601:1 | `make utilization` |
+| Static IR drop | 3% a rail | 0.19% (2.31 mV) | sign-off ir |
+| Throughput | two PUSC columns in 720 cycles | 720 cycles | bench `drain_cycles` |
+| Gather latency | 8 cycles | 7 cycles | RTL assertion, every bench run |
+| Cells | about 31,000 placed | 40,508 placed, 33,110 synthesized | sign-off size |
+| DRC, LVS | clean | 0 markers, passed | sign-off drc, lvs |
+
+Revision B is open (section Status).
+
+## Status
+
+Closed on revision A in the whole sign-off run of 20261220-route: bench,
+coverage, gate-level simulation, equivalence with the netlist and with the RTL,
+crossings, placement, macros, grid, antennas, parasitics, electrical, slack at
+every corner and mode, clocks, constraints, power, IR drop, routing, DRC and LVS.
+The structure check failed there on AXI fields that the register map leaves
+unused, which are now listed with their reason.
+
+Open:
+
+* Mutants: 25 of 30 drawn mutants are caught, and 26 are needed. The five
+  survivors change nothing at the ports (lane 1 is never valid in a FUSC row,
+  and the other three are registers written before any read). The row stands
+  in `signoff/pending`.
+* The whole sign-off has not yet given SIGNOFF PASS, so the design is not signed
+  off. `runs/runs.rst` lists every run and its record.
+* Revision B.
+
+## Building and testing
+
+The test command, which CI runs, is
+
+    make ci
+
+It runs the bench, mutants and coverage under the sign-off command, the flow
+through global placement with its checks of constraints, macros and supplies,
+the equivalence proof of that netlist, the early sign-off of the placed design
+and the floorplan and scan check. `make signoff` rebuilds both revisions from a
+clean checkout to GDS, writes the hand-off views (GDS, LEF, Liberty, netlist,
+SPEF and SDC) and runs the whole sign-off and the project's own checks.
+Set `THREADS` to pin the thread count.
+
+The project needs the installed IHP SG13G2 kit, OpenROAD, KLayout, Verilator and
+the sign-off command `signoff`, which judges every result; only SIGNOFF PASS is
+signed off. The synthesis, place-and-route, simulation and equivalence tools,
+their versions and the step that each runs are listed in `tools/README.rst`.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module a file |
+| `tb/`, `tests/cases/` | Reference model, self-checking testbench and its scenarios, four-state and scan shift benches |
+| `constraints/` | SDC of the functional and shift modes |
+| `flow/` | Floorplan, placement, clock tree, routing, finishing and ECO scripts with their settings |
+| `scripts/` | Rebuild stamps, views, GDS merge and the project's own checks |
+| `signoff/` | Sign-off configurations, locked limits and pending items |
+| `doc/` | Specification, ports and registers, implementation, integration notes, design review |
+| `runs/` | Run table, run records and layout pictures |
+| `tools/` | Tool commands, synthesis script and tool notes |
