@@ -61,7 +61,18 @@ below, at 53% utilization in a core of 1.6:1, give 3.68 mm2.
    ==============================================  =============
 
 The core is 2,426.88 by 1,515.78 um (5,056 sites by 401 rows), a ratio of
-1.601. The outline is fixed at RTL freeze from the first routed database.
+1.601. The first routed database (run 20261220-route) reached 52.63%
+utilization in this core, within 0.4 points of the target, so the outline was
+fixed at RTL freeze as listed below.
+
+.. table:: Outline at RTL freeze
+
+   ==========  ===========================  ================
+   Item        Size (um)                    Area (um2)
+   ==========  ===========================  ================
+   Die         2,447.04 x 1,538.46          3,764,673
+   Core        2,426.88 x 1,515.78          3,678,616
+   ==========  ===========================  ================
 
 3. Floorplan
 ============

@@ -58,6 +58,13 @@ Open:
   off. `runs/runs.rst` lists every run and its record.
 * Revision B.
 
+## RTL freeze
+
+The RTL is frozen from commit b5b2011. The outline is fixed from the first
+routed database at a die of 2,447.04 x 1,538.46 um (3,764,673 um2) and a core
+of 2,426.88 x 1,515.78 um. A later RTL change needs a reason from a report, a
+review or a failing test, and is recorded in `runs/`.
+
 ## Building and testing
 
 The test command, which CI runs, is
