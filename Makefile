@@ -24,7 +24,8 @@ $(shell mkdir -p $(BUILD)/logs $(STAMPS))
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place_global place cts route final gds views \
         eqcheck early check-placed check-floorplan sim signoff ci ci-signoff clean FORCE \
-        clock-tree utilization hold-buffers revb-estimate xprop scan-shift
+        clock-tree utilization hold-buffers revb-estimate xprop scan-shift \
+        revb revb-views signoff-revb
 
 all: final
 
@@ -161,7 +162,58 @@ $(VIEWS)/pbex.lef: $(STAMPS)/views | $(FINAL_DB)
 $(VIEWS)/pbex_%.lib: $(VIEWS)/pbex.lef
 	IN_DB=$(FINAL_DB) OUT_DIR=$(VIEWS) CORNER=$* $(RUN_PNR) scripts/write_liberty.tcl
 
-views: $(FINAL_GDS) $(VIEWS)/pbex.lef $(foreach corner,$(CORNERS),$(VIEWS)/pbex_$(corner).lib)
+# Pin order of the abstract, by edge, for the chip's floorplan
+$(VIEWS)/pbex.pins.txt: $(VIEWS)/pbex.lef scripts/pin_order.py
+	python3 scripts/pin_order.py $(BUILD)/final/pbex.def $@
+
+views: $(FINAL_GDS) $(VIEWS)/pbex.lef $(foreach corner,$(CORNERS),$(VIEWS)/pbex_$(corner).lib) \
+       $(VIEWS)/pbex.pins.txt
+
+# ============================================================================
+# Revision B: timing ECO on revision A's routed database
+# ============================================================================
+
+# The stage's logs and reports go to revision B's own folder. BUILD is set
+# over the command line's for these targets alone, and is private, so that
+# revision A's prerequisites keep their own.
+BUILD_B     ?= build/pbex_revb
+STAMPS_B    := $(BUILD_B)/stamps
+FINAL_DB_B  := $(BUILD_B)/final/pbex.odb
+FINAL_GDS_B := $(BUILD_B)/final/pbex.gds
+VIEWS_B     := $(BUILD_B)/views
+SDC_B       := SDC_FUNC=$(BUILD_B)/final/pbex_func.sdc SDC_SHIFT=$(BUILD_B)/final/pbex_shift.sdc
+
+$(shell mkdir -p $(BUILD_B)/logs $(STAMPS_B))
+
+# One stamp covers the stage, its picture, GDS and views
+$(STAMPS_B)/revb: $(STAMPS)/final FORCE
+	@$(STAMP) $@ $< flow/eco_revb.tcl tools/pnr_hooks.tcl scripts/layout_image.tcl scripts/def_to_gds.py \
+	  scripts/write_views.tcl scripts/write_liberty.tcl $(FLOW_COMMON) $(SDC_SHIFT)
+
+$(FINAL_DB_B): private override BUILD = $(BUILD_B)
+$(FINAL_DB_B): $(STAMPS_B)/revb | $(FINAL_DB)
+	@mkdir -p $(@D)
+	IN_DB=$(FINAL_DB) OUT_DB=$@ $(RUN_PNR) flow/eco_revb.tcl
+	DEF=$(BUILD_B)/final/pbex.def IMAGE=$(BUILD_B)/final/pbex.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash scripts/layout_image.tcl
+
+$(FINAL_GDS_B): $(FINAL_DB_B)
+	klayout -zz -rd in_def=$(BUILD_B)/final/pbex.def -rd out_gds=$@ -r scripts/def_to_gds.py
+
+revb: $(FINAL_GDS_B)
+
+# The views read revision B's limits through the constraints that the stage
+# writes beside its database
+$(VIEWS_B)/pbex.lef: private override BUILD = $(BUILD_B)
+$(VIEWS_B)/pbex.lef: $(FINAL_DB_B)
+	@mkdir -p $(@D)
+	IN_DB=$(FINAL_DB_B) OUT_DIR=$(VIEWS_B) $(SDC_B) $(RUN_PNR) scripts/write_views.tcl
+
+$(VIEWS_B)/pbex_%.lib: private override BUILD = $(BUILD_B)
+$(VIEWS_B)/pbex_%.lib: $(VIEWS_B)/pbex.lef
+	IN_DB=$(FINAL_DB_B) OUT_DIR=$(VIEWS_B) CORNER=$* $(SDC_B) $(RUN_PNR) scripts/write_liberty.tcl
+
+revb-views: $(FINAL_GDS_B) $(VIEWS_B)/pbex.lef $(foreach corner,$(CORNERS),$(VIEWS_B)/pbex_$(corner).lib)
 
 # ============================================================================
 # Checks of the placed design
@@ -230,11 +282,21 @@ scan-shift:
 
 OWN_CHECKS := clock-tree utilization hold-buffers revb-estimate xprop scan-shift
 
-signoff: views
+signoff: views revb-views
 	signoff run $(SIGNOFF_CFG) --out $(SIGNOFF_OUT)/pbex
 	@failed=0; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECKS) signoff-revb; do \
 	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "own check failed: $$check"; }; \
+	done; \
+	test $$failed -eq 0
+
+# Revision B's own checks read its DEF and the parasitics of its sign-off run
+signoff-revb: revb-views
+	signoff run signoff/pbex_revb.toml --out $(SIGNOFF_OUT)/pbex_revb
+	@failed=0; \
+	for check in clock-tree utilization hold-buffers; do \
+	  $(MAKE) --no-print-directory $$check FINAL_DEF=$(BUILD_B)/final/pbex.def \
+	    PARASITICS=$(SIGNOFF_OUT)/pbex_revb/parasitics || { failed=$$((failed + 1)); echo "own check failed: $$check"; }; \
 	done; \
 	test $$failed -eq 0
 
