@@ -51,28 +51,35 @@ proc layout_state {} {
 }
 
 # Cells added, resized, moved and removed since a state, and the nets to
-# route again: new nets, nets whose pins changed, and those of changed cells
+# route again: new nets, nets whose pins changed, and those of changed cells.
+# A resized cell that legalization shifted counts as moved too, as sign-off
+# counts it.
 proc edits {state} {
   lassign $state cells nets
   set counts [dict create added 0 resized 0 moved 0 removed 0]
   set changed [list]
   set present 0
+  set placed 0
   foreach inst [$::block getInsts] {
     if {[[$inst getMaster] isFiller]} {
       continue
     }
+    incr placed [expr {![[$inst getMaster] isBlock]}]
     set name [$inst getName]
     if {![dict exists $cells $name]} {
       dict incr counts added
       continue
     }
     incr present
-    lassign [dict get $cells $name] master x y orient
-    if {[[$inst getMaster] getName] ne $master} {
+    set was [dict get $cells $name]
+    set now [cell_place $inst]
+    if {[lindex $now 0] ne [lindex $was 0]} {
       dict incr counts resized
-      lappend changed $inst
-    } elseif {[lrange [cell_place $inst] 1 end] ne [list $x $y $orient]} {
+    }
+    if {[lrange $now 1 end] ne [lrange $was 1 end]} {
       dict incr counts moved
+    }
+    if {$now ne $was} {
       lappend changed $inst
     }
   }
@@ -94,17 +101,13 @@ proc edits {state} {
     }
   }
   dict set counts nets [dict values $touched]
+  dict set counts placed $placed
   dict set counts share [expr {100.0 * ([dict get $counts added] + [dict get $counts resized]
-                                        + [dict get $counts moved]) / $::placed_cells}]
+                                        + [dict get $counts moved]) / $placed}]
   return $counts
 }
 
 set start [layout_state]
-set placed_cells 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  incr placed_cells [expr {![$master isFiller] && ![$master isBlock]}]
-}
 
 # ============================================================================
 # Timing
@@ -314,7 +317,7 @@ foreach inst [$block getInsts] {
 set hold_share [expr {100.0 * $hold_area / $cell_area}]
 
 set file [open $report_dir/eco.edits.rpt w]
-puts $file [format "placed cells of revision A  %8d" $placed_cells]
+puts $file [format "placed cells                %8d" [dict get $counts placed]]
 foreach kind {added resized moved removed} {
   puts $file [format "cells %-21s %8d" $kind [dict get $counts $kind]]
 }

@@ -267,9 +267,10 @@ set routed_slew_margin   25
 set revb_hold_uncertainty  0.06
 set revb_max_transition    1.0
 
-# Hold repair pads only the ends under this slack, which covers the 15 ps
-# by which sign-off read revision A's hold below the flow. Slew repair keeps
-# the routed margin of revision A in hand, for the same extraction gap.
+# Hold repair pads only the ends under this slack. Sign-off reads the hold of
+# the SRAM data inputs at the fast corner about 30 ps below the flow, on both
+# revisions, so this leaves about 20 ps. Slew repair keeps the routed margin
+# of revision A in hand, for the same extraction gap.
 set revb_hold_margin       0.05
 
 # Rounds of sizing, repair and routing. A buffer placed by estimate can
