@@ -213,7 +213,11 @@ $(VIEWS_B)/pbex_%.lib: private override BUILD = $(BUILD_B)
 $(VIEWS_B)/pbex_%.lib: $(VIEWS_B)/pbex.lef
 	IN_DB=$(FINAL_DB_B) OUT_DIR=$(VIEWS_B) CORNER=$* $(SDC_B) $(RUN_PNR) scripts/write_liberty.tcl
 
-revb-views: $(FINAL_GDS_B) $(VIEWS_B)/pbex.lef $(foreach corner,$(CORNERS),$(VIEWS_B)/pbex_$(corner).lib)
+$(VIEWS_B)/pbex.pins.txt: $(VIEWS_B)/pbex.lef scripts/pin_order.py
+	python3 scripts/pin_order.py $(BUILD_B)/final/pbex.def $@
+
+revb-views: $(FINAL_GDS_B) $(VIEWS_B)/pbex.lef $(foreach corner,$(CORNERS),$(VIEWS_B)/pbex_$(corner).lib) \
+            $(VIEWS_B)/pbex.pins.txt
 
 # ============================================================================
 # Checks of the placed design
