@@ -226,7 +226,8 @@ revb-views: $(FINAL_GDS_B) $(VIEWS_B)/pbex.lef $(foreach corner,$(CORNERS),$(VIE
 check-placed: $(BUILD)/3_1_gpl.odb
 	IN_DB=$< $(RUN_PNR) scripts/check_placed.tcl
 
-check-floorplan: $(BUILD)/3_1_gpl.odb
+# The scan enable tree and the legal places exist only after detailed placement
+check-floorplan: $(BUILD)/3_2_place.odb
 	IN_DB=$< $(RUN_PNR) scripts/check_floorplan.tcl
 
 $(STAMPS)/eqcheck: $(STAMPS)/place_global FORCE
