@@ -4,20 +4,23 @@ Run 20261220-route: first routed layout
 
 The flow was run from the RTL to a routed, filled GDS at commit b5b2011 with
 four threads (``make gds``), in about 5 minutes, and the whole sign-off was run
-on the result (sign-off run ``full1``, 21 minutes).
+twice on the result: once as it stood (21 minutes), and once more with the
+unused AXI fields listed and ``--record``, which wrote ``runs/signoff.csv``.
 
 1. Result
 =========
 
-The sign-off run passed 27 checks, among them bench, gate-level simulation,
-coverage, equivalence, rtl, crossings, slack, clocks, electrical, grid, IR,
-routing, antennas, DRC and LVS. It failed structure on unlisted AXI fields and
-record, which needs a run with ``--record``, and left mutants open at 25 of 30.
-Its closing lines read::
+The first sign-off run passed 27 checks, among them bench, gate-level
+simulation, coverage, equivalence, rtl, crossings, slack, clocks, electrical,
+grid, IR, routing, antennas, DRC and LVS. It failed structure on AXI fields
+that the register map leaves unused (the OKAY responses, read data above bit
+15, address bits 1 to 0 and unheld write data), which were then listed under
+``[[allow]]`` with their reason, and record, which needs ``--record``. The
+second run closed both (``20261220-route/signoff-summary.txt``)::
 
-   PASS  drc          3 of 3 items passed, 1243 s
-   ERROR record       0 of 1 items passed, 0 s
-   SIGNOFF FAIL pbex (not signed off): 27 passed; failed: structure, record; open: mutants
+   PASS  drc          3 of 3 items passed, 1656 s
+   PASS  lvs          11 of 11 items passed, 1662 s
+   SIGNOFF OPEN pbex (not signed off): 28 passed; open: mutants
 
 The table gives the main figures of the sign-off run and of the project's own
 scripts on the same layout.

@@ -37,26 +37,24 @@ and the tie cells of the macros' unused pins.
 | Cells | about 31,000 placed | 40,508 placed, 33,110 synthesized | sign-off size |
 | DRC, LVS | clean | 0 markers, passed | sign-off drc, lvs |
 
-Revision B is open (section Status).
 
 ## Status
 
-Closed on revision A in the whole sign-off run of 20261220-route: bench,
+Revision A is not signed off. Its whole sign-off run on run 20261220-route,
+recorded in `runs/signoff.csv`, ends in SIGNOFF OPEN: 28 checks pass (bench,
 coverage, gate-level simulation, equivalence with the netlist and with the RTL,
-crossings, placement, macros, grid, antennas, parasitics, electrical, slack at
-every corner and mode, clocks, constraints, power, IR drop, routing, DRC and LVS.
-The structure check failed there on AXI fields that the register map leaves
-unused, which are now listed with their reason.
-
-Open:
+structure, crossings, placement, macros, grid, antennas, parasitics,
+electrical, slack at every corner and mode, clocks, constraints, power, IR drop,
+routing, DRC, LVS and the throughput goal), and one is open:
 
 * Mutants: 25 of 30 drawn mutants are caught, and 26 are needed. The five
   survivors change nothing at the ports (lane 1 is never valid in a FUSC row,
   and the other three are registers written before any read). The row stands
   in `signoff/pending`.
-* The whole sign-off has not yet given SIGNOFF PASS, so the design is not signed
-  off. `runs/runs.rst` lists every run and its record.
-* Revision B.
+
+The project's own checks (clock tree, utilization, hold buffers, revision B
+estimate, four-state reset run and scan shift through all eight chains) pass
+on the same layout. Revision B is described below.
 
 ## RTL freeze
 
