@@ -164,3 +164,24 @@ Every flop is swapped for ``sg13g2_sdfrbp_1`` after the floorplan, and eight
 chains are stitched by location after global placement. Chains 0 to 6 hold the
 core domain and chain 7 the AXI domain, so no chain crosses clocks.
 ``scan_en`` is buffered as a tree.
+
+6. Revision B
+=============
+
+Revision B tightens the hold uncertainty to 60 ps and the maximum transition to
+1.0 ns at both corners. It is the stage ``flow/eco_revb.tcl`` on revision A's
+routed database, and it changes no RTL, so the folder ``eco/`` holds no patch.
+The RTL, the clock-tree topology and the macro placement stay as they are, no
+flop is added, and at most 3% of the instances may be added, resized or moved.
+
+The stage works in rounds of at most four. Each round sizes up the drivers of
+pins over 0.75 ns on the extracted wires, repairs slew and then hold with a
+margin of 50 ps while every unchanged cell is locked in place, destroys the
+wires of the touched nets and routes them again. Sizing on extracted wires
+comes first because a buffer placed from an estimate can land off the path of a
+wire that detours round the vertical channel. The stage stops with an error
+when the edits pass 3%, the hold-cell area passes 10% or setup goes negative.
+
+Revision B has its own sign-off configuration, ``signoff/pbex_revb.toml``. It
+holds the layout to revision A's logic, clock tree, pins, pin order and
+outline, and its goal bounds the share of added, resized and moved cells at 3%.
