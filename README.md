@@ -12,31 +12,37 @@ database.
 
 ![Routed layout of revision A, run 20261220-route](runs/20261220-route/layout.png)
 
+The picture shows the eight column SRAMs in two macro columns and four rows
+in the west and centre, the burst table in the north-east corner, and the
+read buses that run from the two channels to the lanes in the east.
+
 ## Targets and results
 
-The figures below come from run 20261220-route (commit b5b2011) and its whole
-sign-off run (`runs/20261220-route.rst`). (o) marks the project's own scripts.
+The figures below come from run 20261220-route (revision A, commit b5b2011)
+and run 20261220-revb (revision B, commit 8e7a291) and their whole sign-off
+runs (`runs/20261220-route.rst`, `runs/20261220-revb.rst`). (o) marks the
+project's own scripts.
 Placed cells include 5,218 scan flops, the clock trees, hold and port buffers
 and the tie cells of the macros' unused pins.
 
-| Target | Limit | Revision A | Source |
-|---|---|---|---|
-| Core clock, setup | 123.2 MHz (8.1169 ns), 250 ps uncertainty | WNS +0.445 ns (slow) | sign-off slack |
-| AXI clock | 61.6 MHz, synchronous 2:1 | met | sign-off slack |
-| Hold | 40 ps uncertainty, both corners | WNS +0.062 ns (shift, fast) | sign-off slack |
-| Max transition | 1.5 ns | met | sign-off electrical |
-| Core insertion delay (o) | 2.7 ns | 1.857 ns slow, 0.884 ns fast | `make clock-tree` |
-| Core skew (o) | 0.6 ns | 0.462 ns slow, 0.255 ns fast | `make clock-tree` |
-| Input and output delays | eq 3.2, map 4.1, llr 4.1, AXI 7.3 ns | met | sign-off slack, sdc |
-| Hold-buffer area (o) | under 10% of cell area | 0.46% | `make hold-buffers` |
-| Utilization (o) | 53% | 52.63% | `make utilization` |
-| Core aspect (o) | 1.6:1 | 1.601:1 | `make utilization` |
-| Static IR drop | 3% a rail | 0.19% (2.31 mV) | sign-off ir |
-| Throughput | two PUSC columns in 720 cycles | 720 cycles | bench `drain_cycles` |
-| Gather latency | 8 cycles | 7 cycles | RTL assertion, every bench run |
-| Cells | about 31,000 placed | 40,508 placed, 33,110 synthesized | sign-off size |
-| DRC, LVS | clean | 0 markers, passed | sign-off drc, lvs |
-
+| Target | Limit (A; B where it differs) | Revision A | Revision B | Source |
+|---|---|---|---|---|
+| Core clock, setup | 123.2 MHz (8.1169 ns), 250 ps uncertainty | WNS +0.445 ns | WNS +0.445 ns | sign-off slack |
+| AXI clock | 61.6 MHz, synchronous 2:1 | met | met | sign-off slack |
+| Hold | 40 ps; B 60 ps uncertainty, both corners | WNS +0.062 ns | WNS +0.033 ns | sign-off slack |
+| Max transition | 1.5 ns; B 1.0 ns | met | met, worst 0.841 ns | sign-off electrical |
+| Core insertion delay (o) | 2.7 ns | 1.857 ns slow, 0.884 ns fast | 1.860 ns slow, 0.884 ns fast | `make clock-tree` |
+| Core skew (o) | 0.6 ns | 0.462 ns slow, 0.255 ns fast | 0.467 ns slow, 0.257 ns fast | `make clock-tree` |
+| Port delays | eq 3.2, map 4.1, llr 4.1, AXI 7.3 ns | met | met | sign-off slack, sdc |
+| Hold-buffer area (o) | under 10% of cell area | 0.46% | 0.47% | `make hold-buffers` |
+| Utilization (o) | 53% | 52.63% | 52.67% | `make utilization` |
+| Core aspect (o) | 1.6:1 | 1.601:1 | 1.601:1 | `make utilization` |
+| Static IR drop | 3% a rail | 0.19% (2.31 mV) | 0.19% | sign-off ir |
+| ECO edits | B: at most 3% | n/a | 0.88% (46 added, 228 resized, 81 moved) | sign-off frozen, goal |
+| Throughput | two PUSC columns in 720 cycles | 720 cycles | same RTL | bench `drain_cycles` |
+| Gather latency | 8 cycles | 7 cycles | same RTL | RTL assertion, every bench run |
+| Cells | about 31,000 placed | 40,508 placed, 33,110 synthesized | 40,554 placed | sign-off size |
+| DRC, LVS | clean | 0 markers, passed | 0 markers, passed | sign-off drc, lvs |
 
 ## Status
 
@@ -54,7 +60,12 @@ routing, DRC, LVS and the throughput goal), and one is open:
 
 The project's own checks (clock tree, utilization, hold buffers, revision B
 estimate, four-state reset run and scan shift through all eight chains) pass
-on the same layout. Revision B is described below.
+on the same layout.
+
+Revision B, the timing ECO on revision A's routed database, is not signed off
+either. Its whole sign-off run ends in SIGNOFF OPEN with 29 checks passed,
+frozen and the 3% edit goal among them, and the same mutant item open, since
+the RTL and bench are revision A's.
 
 ## RTL freeze
 
