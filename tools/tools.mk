@@ -59,5 +59,5 @@ RUN_SCAN_SHIFT  = $(RUN_SIM_X) --top scan_shift_tb tb/scan_shift_tb.sv
 # ============================================================================
 
 # Arguments: placed database, folder of the synthesis stages, RTL files
-RUN_EQCHECK    = tools/eqcheck/run.sh
-EQCHECK_INPUTS = tools/eqcheck/run.sh tools/eqcheck/pbex.yaml tools/eqcheck/write_netlist.tcl
+RUN_EQUIV      = tools/eqcheck/run.sh
+EQUIV_INPUTS   = tools/eqcheck/run.sh tools/eqcheck/pbex.yaml tools/eqcheck/write_netlist.tcl

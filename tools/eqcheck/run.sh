@@ -17,7 +17,7 @@ libs=(--lib "$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
 
 # eqcheck refuses a path through a link and inputs in its own folder, so it
 # runs in the resolved folder with everything it reads one level below.
-work=$(realpath -m "$BUILD/eqcheck")
+work=$(realpath -m "$BUILD/equivalence")
 rm -rf "$work"
 mkdir -p "$work/in"
 
