@@ -23,7 +23,7 @@ $(shell mkdir -p $(BUILD)/logs $(STAMPS))
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place_global place cts route final gds views \
-        eqcheck early check-placed check-floorplan sim signoff ci ci-signoff clean FORCE \
+        equivalence early check-placed check-floorplan sim signoff ci ci-signoff clean FORCE \
         clock-tree utilization hold-buffers revb-estimate xprop scan-shift \
         revb revb-views signoff-revb
 
@@ -230,13 +230,13 @@ check-placed: $(BUILD)/3_1_gpl.odb
 check-floorplan: $(BUILD)/3_2_place.odb
 	IN_DB=$< $(RUN_PNR) scripts/check_floorplan.tcl
 
-$(STAMPS)/eqcheck: $(STAMPS)/place_global FORCE
-	@$(STAMP) $@ $< $(EQCHECK_INPUTS)
+$(STAMPS)/equivalence: $(STAMPS)/place_global FORCE
+	@$(STAMP) $@ $< $(EQUIV_INPUTS)
 
-$(BUILD)/eqcheck/passed: $(STAMPS)/eqcheck | $(BUILD)/3_1_gpl.odb
-	$(RUN_EQCHECK) $(BUILD)/3_1_gpl.odb $(BUILD)/synth/stages $(RTL_FILES)
+$(BUILD)/equivalence/passed: $(STAMPS)/equivalence | $(BUILD)/3_1_gpl.odb
+	$(RUN_EQUIV) $(BUILD)/3_1_gpl.odb $(BUILD)/synth/stages $(RTL_FILES)
 
-eqcheck: $(BUILD)/eqcheck/passed
+equivalence: $(BUILD)/equivalence/passed
 
 early: $(BUILD)/3_1_gpl.def
 	signoff run $(SIGNOFF_CFG) --early $< --out $(SIGNOFF_OUT)/early
@@ -306,7 +306,7 @@ signoff-revb: revb-views
 	test $$failed -eq 0
 
 # Each step runs even when an earlier one fails, and the last line counts them
-CI_STEPS := ci-signoff check-placed eqcheck early check-floorplan
+CI_STEPS := ci-signoff check-placed equivalence early check-floorplan
 
 ci-signoff:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci
