@@ -30,6 +30,7 @@ The outline was recomputed from these figures (implementation notes, section
 2.2). Keeping registers by name costs 391 cells (1.2%) against letting synthesis
 merge them.
 
-Two reads of the profile table could pass its thirteenth entry, which made the
-equivalence job treat RTL unknowns as free. The table was padded to sixteen
-entries in a later commit, which removed both warnings.
+Two reads of the profile table could pass its thirteenth entry, so the
+equivalence job had to take an RTL unknown as whatever value suited the proof.
+The table was padded to sixteen entries in a later commit, which removed both
+warnings, and the proof now holds for every value of an unknown.
