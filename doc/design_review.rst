@@ -196,3 +196,6 @@ not fixed. Each is stated in the specification or covered by a pending item.
    * - W-5
      - A row with few slots followed by a row of many rectangles leaves a gap while the owner table is built from the burst table
      - Throughput is stated for full PUSC rows, which meet 720 cycles
+   * - W-6
+     - Lane 1's permutation engine holds the FUSC mapping, which the gather schedule never uses because FUSC rows run on lane 0 alone; the mutant report shows it
+     - Left as frozen at RTL freeze; removing it is a candidate for the next RTL change, with a full rebuild and sign-off
