@@ -144,30 +144,49 @@ $(FINAL_GDS): $(STAMPS)/gds | $(FINAL_DB)
 gds: $(FINAL_GDS)
 
 # ============================================================================
-# Hand-off views: LEF, Liberty for each corner, netlist, SPEF and SDC
+# Hand-off views: LEF, Liberty, netlist, SPEF and SDC
 # ============================================================================
 
-VIEWS   := $(BUILD)/views
-CORNERS := slow typ fast
+VIEWS        := $(BUILD)/views
+CORNERS      := slow typ fast
+MODES        := func shift
+VIEW_SCRIPTS := scripts/write_views.tcl scripts/scale_spef.py scripts/write_sdc.tcl scripts/sdc_facts.tcl \
+                scripts/write_liberty.tcl
 
 $(STAMPS)/views: $(STAMPS)/final FORCE
-	@$(STAMP) $@ $< scripts/write_views.tcl scripts/write_liberty.tcl $(SDC_SHIFT)
+	@$(STAMP) $@ $< $(VIEW_SCRIPTS) $(SDC_SHIFT)
 
+# The folder is emptied first, so that no view of an earlier layout is handed off
 $(VIEWS)/pbex.lef: $(STAMPS)/views | $(FINAL_DB)
-	@mkdir -p $(@D)
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS) $(BUILD)/readback
 	IN_DB=$(FINAL_DB) OUT_DIR=$(VIEWS) $(RUN_PNR) scripts/write_views.tcl
+
+# The typical extraction comes with the abstract, the other corners from it
+$(VIEWS)/pbex_typ.spef: $(VIEWS)/pbex.lef ;
+
+$(VIEWS)/pbex_slow.spef $(VIEWS)/pbex_fast.spef: $(VIEWS)/pbex_%.spef: $(VIEWS)/pbex_typ.spef
+	python3 scripts/scale_spef.py $* $< $@
 
 # Each corner is written in a session of its own, since a session with
 # several corners loaded gives every view the slow clock-to-output times.
-$(VIEWS)/pbex_%.lib: $(VIEWS)/pbex.lef
+$(VIEWS)/pbex_%.lib: $(VIEWS)/pbex_%.spef
 	IN_DB=$(FINAL_DB) OUT_DIR=$(VIEWS) CORNER=$* $(RUN_PNR) scripts/write_liberty.tcl
+
+# Each mode likewise, with the clocks of its session kept for the readback.
+# The SDC reads every corner's parasitics.
+$(VIEWS)/pbex_%.sdc: $(foreach corner,$(CORNERS),$(VIEWS)/pbex_$(corner).spef)
+	IN_DB=$(FINAL_DB) OUT_DIR=$(VIEWS) MODE=$* CLOCKS=$(BUILD)/readback/pbex_$*.written.clocks \
+	  $(RUN_PNR) scripts/write_sdc.tcl
 
 # Pin order of the abstract, by edge, for the chip's floorplan
 $(VIEWS)/pbex.pins.txt: $(VIEWS)/pbex.lef scripts/pin_order.py
 	python3 scripts/pin_order.py $(BUILD)/final/pbex.def $@
 
-views: $(FINAL_GDS) $(VIEWS)/pbex.lef $(foreach corner,$(CORNERS),$(VIEWS)/pbex_$(corner).lib) \
-       $(VIEWS)/pbex.pins.txt
+HANDOFF_VIEWS = $(VIEWS)/pbex.lef $(VIEWS)/pbex.pins.txt \
+                $(foreach corner,$(CORNERS),$(VIEWS)/pbex_$(corner).lib $(VIEWS)/pbex_$(corner).spef) \
+                $(foreach mode,$(MODES),$(VIEWS)/pbex_$(mode).sdc)
+
+views: $(FINAL_GDS) $(HANDOFF_VIEWS)
 
 # ============================================================================
 # Revision B: timing ECO on revision A's routed database
@@ -204,20 +223,73 @@ revb: $(FINAL_GDS_B)
 
 # The views read revision B's limits through the constraints that the stage
 # writes beside its database
+$(STAMPS_B)/views: $(STAMPS_B)/revb FORCE
+	@$(STAMP) $@ $< $(VIEW_SCRIPTS)
+
 $(VIEWS_B)/pbex.lef: private override BUILD = $(BUILD_B)
-$(VIEWS_B)/pbex.lef: $(FINAL_DB_B)
-	@mkdir -p $(@D)
-	IN_DB=$(FINAL_DB_B) OUT_DIR=$(VIEWS_B) $(SDC_B) $(RUN_PNR) scripts/write_views.tcl
+$(VIEWS_B)/pbex.lef: $(STAMPS_B)/views | $(FINAL_DB_B)
+	rm -rf $(VIEWS_B) && mkdir -p $(VIEWS_B) $(BUILD_B)/readback
+	IN_DB=$(FINAL_DB_B) OUT_DIR=$(VIEWS_B) $(RUN_PNR) scripts/write_views.tcl
+
+$(VIEWS_B)/pbex_typ.spef: $(VIEWS_B)/pbex.lef ;
+
+$(VIEWS_B)/pbex_slow.spef $(VIEWS_B)/pbex_fast.spef: $(VIEWS_B)/pbex_%.spef: $(VIEWS_B)/pbex_typ.spef
+	python3 scripts/scale_spef.py $* $< $@
 
 $(VIEWS_B)/pbex_%.lib: private override BUILD = $(BUILD_B)
-$(VIEWS_B)/pbex_%.lib: $(VIEWS_B)/pbex.lef
+$(VIEWS_B)/pbex_%.lib: $(VIEWS_B)/pbex_%.spef
 	IN_DB=$(FINAL_DB_B) OUT_DIR=$(VIEWS_B) CORNER=$* $(SDC_B) $(RUN_PNR) scripts/write_liberty.tcl
+
+$(VIEWS_B)/pbex_%.sdc: private override BUILD = $(BUILD_B)
+$(VIEWS_B)/pbex_%.sdc: $(foreach corner,$(CORNERS),$(VIEWS_B)/pbex_$(corner).spef)
+	IN_DB=$(FINAL_DB_B) OUT_DIR=$(VIEWS_B) MODE=$* CLOCKS=$(BUILD_B)/readback/pbex_$*.written.clocks \
+	  $(SDC_B) $(RUN_PNR) scripts/write_sdc.tcl
 
 $(VIEWS_B)/pbex.pins.txt: $(VIEWS_B)/pbex.lef scripts/pin_order.py
 	python3 scripts/pin_order.py $(BUILD_B)/final/pbex.def $@
 
-revb-views: $(FINAL_GDS_B) $(VIEWS_B)/pbex.lef $(foreach corner,$(CORNERS),$(VIEWS_B)/pbex_$(corner).lib) \
-            $(VIEWS_B)/pbex.pins.txt
+HANDOFF_VIEWS_B = $(VIEWS_B)/pbex.lef $(VIEWS_B)/pbex.pins.txt \
+                  $(foreach corner,$(CORNERS),$(VIEWS_B)/pbex_$(corner).lib $(VIEWS_B)/pbex_$(corner).spef) \
+                  $(foreach mode,$(MODES),$(VIEWS_B)/pbex_$(mode).sdc)
+
+revb-views: $(FINAL_GDS_B) $(HANDOFF_VIEWS_B)
+
+# ============================================================================
+# Hand-off views read back, and the figures of the run records
+# ============================================================================
+
+.PHONY: views-readback revb-views-readback views-figures revb-views-figures summaries
+
+# Every SDC, SPEF, LEF and Liberty view is read into a fresh timing session,
+# which must print no warning and hold the clocks and constraints of the
+# session that wrote it
+READBACK_OPTIONS = --threads $(THREADS) --modes $(MODES) --corners $(CORNERS)
+
+views-readback: views
+	python3 scripts/readback.py $(VIEWS) $(BUILD)/final/pbex.def $(BUILD)/readback $(READBACK_OPTIONS)
+
+revb-views-readback: revb-views
+	python3 scripts/readback.py $(VIEWS_B) $(BUILD_B)/final/pbex.def $(BUILD_B)/readback $(READBACK_OPTIONS)
+
+# Port timing of the Liberty views next to flat timing with the parasitics
+# of a sign-off run of the same layout, e.g. SIGNOFF_RUN=full2
+SIGNOFF_RUN     ?= pbex
+SIGNOFF_RUN_B   ?= pbex_revb
+FIGURES_OPTIONS = --threads $(THREADS) --corners $(CORNERS)
+
+views-figures: views-readback
+	python3 scripts/view_figures.py $(VIEWS) $(BUILD)/final/pbex.def $(SIGNOFF_OUT)/$(SIGNOFF_RUN) $(BUILD)/readback \
+	  $(BUILD)/readback/view-figures.txt $(FIGURES_OPTIONS)
+
+revb-views-figures: revb-views-readback
+	python3 scripts/view_figures.py $(VIEWS_B) $(BUILD_B)/final/pbex.def $(SIGNOFF_OUT)/$(SIGNOFF_RUN_B) \
+	  $(BUILD_B)/readback $(BUILD_B)/readback/view-figures.txt $(FIGURES_OPTIONS)
+
+# Timing and IR figures of one sign-off run, into the folder of its record:
+# make summaries RUN=20261220-route SIGNOFF_RUN=full2
+summaries:
+	@test -n "$(RUN)" || { echo "summaries: name the run folder, e.g. RUN=20261220-route"; exit 1; }
+	python3 scripts/summary.py $(SIGNOFF_OUT)/$(SIGNOFF_RUN) runs/$(RUN)
 
 # ============================================================================
 # Checks of the placed design

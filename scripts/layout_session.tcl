@@ -96,7 +96,7 @@ proc read_parasitics {check} {
     return "SPEF $::env(SPEF)"
   }
   if {[layout_routed]} {
-    give_up $check "the layout is routed, so SPEF must name its parasitics (views/pbex.spef)"
+    give_up $check "the layout is routed, so SPEF must name its parasitics (views/pbex_slow.spef)"
   }
   estimate_parasitics -placement
   return "estimated from placement"

@@ -13,7 +13,7 @@ read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
 read_liberty $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$srams.lib
 read_liberty $platform/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_$srams.lib
 read_db $env(IN_DB)
-read_spef $env(OUT_DIR)/pbex.spef
+read_spef $env(OUT_DIR)/pbex_$corner.spef
 
 # The model would count the port drivers into every arc, so they are left out
 set ::PORT_DRIVERS 0

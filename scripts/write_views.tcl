@@ -1,7 +1,7 @@
 # ============================================================================
-# write_views.tcl : abstract, netlist, parasitics and constraints for hand-off
+# write_views.tcl : abstract, netlist and typical parasitics for hand-off
 # ============================================================================
-# Environment: IN_DB (final database), OUT_DIR, SDC_FUNC, SDC_SHIFT
+# Environment: IN_DB (final database), OUT_DIR
 
 set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 set out $env(OUT_DIR)
@@ -15,14 +15,9 @@ read_db $env(IN_DB)
 write_abstract_lef -bloat_occupied_layers $out/pbex.lef
 write_verilog $out/pbex.v
 
-# Parasitics
+# Typical parasitics
+# The platform has one set of extraction rules, the nominal one, which
+# sign-off also extracts with. Its result is the typical SPEF, and
+# scale_spef.py makes the slow and fast ones from it.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/pbex.spef
-
-# Constraints of each mode, with the port budgets taken against the built tree
-set ::clock_tree_built 1
-read_spef $out/pbex.spef
-read_sdc -mode func  $env(SDC_FUNC)
-read_sdc -mode shift $env(SDC_SHIFT)
-write_sdc -mode func  $out/pbex_func.sdc
-write_sdc -mode shift $out/pbex_shift.sdc
+write_spef $out/pbex_typ.spef
