@@ -62,8 +62,25 @@ two flops of its own clock.
 5. Physical integration
 =======================
 
-The block is delivered as GDS, LEF with its pin order, Liberty for the slow,
-typical and fast corners, a Verilog netlist, SPEF and the SDC of each mode.
+The block is delivered as the files below, made for each revision by
+``make views`` and ``make revb-views``. The timing and IR figures of each
+revision are in ``timing-summary.txt`` and ``ir-summary.txt`` of its run folder.
+
+.. table:: Hand-off views
+
+   ==================================  ==============================================
+   File                                Contents
+   ==================================  ==============================================
+   ``pbex.gds``                        Layout
+   ``pbex.lef``, ``pbex.pins.txt``     Abstract, and its signal pins by edge
+   ``pbex.v``                          Netlist of the routed layout
+   ``pbex_CORNER.lib``                 Timing view of the functional mode at the
+                                       slow, typical and fast corner
+   ``pbex_CORNER.spef``                Parasitics at the same three corners
+   ``pbex_func.sdc``,                  Constraints of each mode
+   ``pbex_shift.sdc``
+   ==================================  ==============================================
+
 Signals use Metal1 to Metal5. The supply pins are the TopMetal1 straps, and
 TopMetal2 is left to the chip's grid, which must join the straps from above.
 The static IR-drop limit of 3% a rail is the sum of the chip's share and the
@@ -72,6 +89,19 @@ block's share, and the block's own drop is given in its IR summary.
 The ``eq_`` pins lie on the west edge, ``map_`` and ``llr_`` on the east edge
 and ``s_axi_`` on the north edge, with ``clk``, ``rst_n`` and the scan pins at
 the north edge's centre.
+
+The timing views are written without port drivers and must be timed with
+propagated clocks. Their clock-to-output arcs hold delays before derating,
+while their setup and hold arcs already include the block's 5% derates, so
+the chip's own cell derates complete them. Timed so, they agree with flat
+timing of the layout within 40 ps at the ports compared. The bound on
+``scan_out`` in functional mode is set with ``-to`` and is not in the views.
+
+The typical SPEF is extracted with the kit's nominal rules. The slow and fast
+SPEF hold the same extraction with every capacitance scaled by 1.12 and 0.88,
+as sign-off extracts them. The SDC counts the port budgets of each clock from
+the clock pin of one register near the mean arrival (``-reference_pin``), so
+it must be read with the netlist ``pbex.v``.
 
 6. Test
 =======

@@ -86,6 +86,13 @@ the equivalence proof of that netlist, the early sign-off of the placed design
 and the floorplan and scan check. `make signoff` rebuilds both revisions from a
 clean checkout to GDS, writes the hand-off views (GDS, LEF, Liberty, netlist,
 SPEF and SDC) and runs the whole sign-off and the project's own checks.
+`make views-readback` reads every hand-off SDC, SPEF, LEF and Liberty view
+into fresh timing sessions and fails on any warning or on constraints that
+differ from those written, and `make views-figures SIGNOFF_RUN=NAME` sets the
+port timing of the Liberty views beside flat timing with the parasitics of
+that sign-off run (`revb-views-readback` and `revb-views-figures` with
+`SIGNOFF_RUN_B` for revision B). `make summaries RUN=RUN SIGNOFF_RUN=NAME`
+writes the timing and IR summaries of a sign-off run into `runs/RUN/`.
 Set `THREADS` to pin the thread count.
 
 The project needs the installed IHP SG13G2 kit, OpenROAD, KLayout, Verilator and
@@ -101,7 +108,7 @@ their versions and the step that each runs are listed in `tools/README.rst`.
 | `tb/`, `tests/cases/` | Reference model, self-checking testbench and its scenarios, four-state and scan shift benches |
 | `constraints/` | SDC of the functional and shift modes |
 | `flow/` | Floorplan, placement, clock tree, routing, finishing and ECO scripts with their settings |
-| `scripts/` | Rebuild stamps, views, GDS merge and the project's own checks |
+| `scripts/` | Rebuild stamps, views and their readback, GDS merge, run summaries and the project's own checks |
 | `signoff/` | Sign-off configurations, locked limits and pending items |
 | `doc/` | Specification, ports and registers, implementation, integration notes, design review |
 | `runs/` | Run table, run records and layout pictures |
