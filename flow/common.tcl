@@ -75,6 +75,43 @@ proc set_kit_via_resistance {} {
 }
 
 # ============================================================================
+# Extracted parasitics
+# ============================================================================
+
+# Sign-off extracts once and reads the wires with 12% more capacitance at the
+# slow corner and 12% less at the fast one. Read as one set at both corners,
+# the extraction put hold at the column SRAMs' data inputs about 30 ps above
+# sign-off's, so each corner gets its own scaled copy here.
+set extraction_scale {slow 1.12 fast 0.88}
+
+proc annotate_extracted {stage} {
+  set folder $::build/parasitics
+  file mkdir $folder
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $folder/$stage.spef
+
+  foreach {corner scale} $::extraction_scale {
+    set source [open $folder/$stage.spef]
+    set copy [open $folder/${stage}_$corner.spef w]
+    while {[gets $source line] >= 0} {
+      if {[string match {\*C_UNIT *} $line]} {
+        lassign $line keyword value unit
+        puts $copy "*C_UNIT [expr {$value * $scale}] $unit"
+        break
+      }
+      puts $copy $line
+    }
+    if {[eof $source]} {
+      error "no C_UNIT line in $folder/$stage.spef"
+    }
+    fcopy $source $copy
+    close $source
+    close $copy
+    read_spef -corner $corner $folder/${stage}_$corner.spef
+  }
+}
+
+# ============================================================================
 # Checkpoints
 # ============================================================================
 

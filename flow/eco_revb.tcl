@@ -191,7 +191,7 @@ proc timing_line {stage} {
   return $line
 }
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+annotate_extracted revb_start
 set timing_lines [list [timing_line start]]
 puts [lindex $timing_lines end]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_start.limits.rpt
@@ -284,7 +284,7 @@ for {set round 1} {$round <= $revb_repair_rounds && [repair_needed]} {incr round
     route_details
   }
 
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  annotate_extracted revb_round
   lappend timing_lines [timing_line "round $round"]
   puts [lindex $timing_lines end]
 }
@@ -354,7 +354,7 @@ foreach {mode sdc} [list func $sdc_func shift $::env(SDC_SHIFT)] {
 # Timing on extracted wires
 # ============================================================================
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+annotate_extracted revb_final
 read_sdc $sdc_func
 lappend timing_lines [timing_line final]
 

@@ -33,7 +33,7 @@ write_verilog -remove_cells $fill_cells $final_dir/pbex.v
 # Timing on extracted wires
 # ============================================================================
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+annotate_extracted 6_final
 read_sdc $sdc_func
 
 set file $report_dir/6_final.summary.rpt

@@ -89,7 +89,7 @@ detailed_route -bottom_routing_layer $bottom_route_layer -top_routing_layer $top
 # Detours around the vertical channel also leave a few long nets over the
 # slew limit. Both are mended in one round, and the touched nets are routed
 # again.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+annotate_extracted 5_route_repair
 
 proc rise_arrival {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
@@ -157,7 +157,7 @@ check_antennas -report_file $report_dir/5_route.antenna.rpt
 # Written ahead of extraction, which drops the router's patches
 save_checkpoint
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+annotate_extracted 5_route
 report_stage_timing 5_route
 
 set file [open $report_dir/5_route.clock.rpt w]
