@@ -22,7 +22,7 @@ export BUILD THREADS SDC_FUNC SDC_SHIFT
 $(shell mkdir -p $(BUILD)/logs $(STAMPS))
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place_global place cts route final gds views \
+.PHONY: all synth floorplan place_global place cts route final gds views units-picture \
         equivalence early check-placed check-floorplan sim signoff ci ci-signoff clean FORCE \
         clock-tree utilization hold-buffers revb-estimate xprop scan-shift \
         revb revb-views signoff-revb
@@ -64,7 +64,7 @@ floorplan: $(BUILD)/2_floorplan.odb
 # ============================================================================
 
 $(STAMPS)/place_global: $(STAMPS)/floorplan FORCE
-	@$(STAMP) $@ $< flow/place_global.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
+	@$(STAMP) $@ $< flow/place_global.tcl flow/units.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
 
 $(BUILD)/3_1_gpl.odb: $(STAMPS)/place_global | $(BUILD)/2_floorplan.odb
 	IN_DB=$(BUILD)/2_floorplan.odb OUT_DB=$@ $(RUN_PNR) flow/place_global.tcl
@@ -85,6 +85,16 @@ $(BUILD)/3_2_place.odb: $(STAMPS)/place | $(BUILD)/3_1_gpl.odb
 	IN_DB=$(BUILD)/3_1_gpl.odb OUT_DB=$@ $(RUN_PNR) flow/place_detail.tcl
 
 place: $(BUILD)/3_2_place.odb
+
+# Placement picture coloured by unit, from the units that global placement
+# assigned
+KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+$(BUILD)/units.png: $(BUILD)/3_2_place.odb scripts/unit_map.py
+	python3 scripts/unit_map.py $(BUILD)/3_2_place.def $@ --units $(BUILD)/reports/3_1_units.txt \
+	  --lef $(KIT_LEF)/sg13g2_stdcell.lef --lef $(KIT_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	  --lef $(KIT_LEF)/RM_IHPSG13_1P_64x64_c2_bm_bist.lef | tee $(BUILD)/reports/units.txt
+
+units-picture: $(BUILD)/units.png
 
 # ============================================================================
 # Clock tree
@@ -204,10 +214,10 @@ SDC_B       := SDC_FUNC=$(BUILD_B)/final/pbex_func.sdc SDC_SHIFT=$(BUILD_B)/fina
 
 $(shell mkdir -p $(BUILD_B)/logs $(STAMPS_B))
 
-# One stamp covers the stage, its picture, GDS and views
+# One stamp covers the stage, its picture and GDS. The views have their own.
 $(STAMPS_B)/revb: $(STAMPS)/final FORCE
 	@$(STAMP) $@ $< flow/eco_revb.tcl tools/pnr_hooks.tcl scripts/layout_image.tcl scripts/def_to_gds.py \
-	  scripts/write_views.tcl scripts/write_liberty.tcl $(FLOW_COMMON) $(SDC_SHIFT)
+	  $(FLOW_COMMON) $(SDC_SHIFT)
 
 $(FINAL_DB_B): private override BUILD = $(BUILD_B)
 $(FINAL_DB_B): $(STAMPS_B)/revb | $(FINAL_DB)

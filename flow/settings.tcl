@@ -97,8 +97,9 @@ set macro_rows {
   4  1  1  MX
 }
 
-# Soft keep-out in the vertical channel leaves it to the clock trunk and wires
-set channel_keepout      soft
+# Hard keep-out in the vertical channel leaves it to the clock trunk wires,
+# since repair buffers placed there pull the read data of both channels into it
+set channel_keepout      hard
 
 # ============================================================================
 # Pins
@@ -185,6 +186,43 @@ set place_density        0.55
 set place_pad_left       1
 set place_pad_right      1
 
+# Units by register name, first match first. Flat synthesis names only the
+# registers and macros. Other cells join the unit whose registers they feed,
+# and cells that feed none the unit of most of their neighbours over signal
+# nets of at most unit_net_limit pins.
+set units {
+  column_writer   u_column_writer.*
+  lane_select     u_column_memory.g_lane*
+  read_capture    u_column_memory.*
+  map_parser      u_map_parser.*
+  slot_sequencer  u_slot_sequencer.*
+  permutation     g_lane*u_permutation.*
+  demapper        g_lane*u_soft_demapper.*
+  packer          u_llr_packer.*
+  axi_registers   u_axi_registers.*
+}
+set unit_net_limit       40
+set unit_skipped_pins    {SCD SCE CLK RESET_B GATE A_CLK B_CLK}
+
+# Fences, each found from the placed macros. The lane select stands in a
+# strip east of the array, across both channel mouths, so that no read data
+# crosses the vertical channel. The map parser and slot sequencer stand north
+# of the array's east column, under and beside the burst table. Placement
+# keeps other cells out of a fence, so the demappers, packer and permutation
+# are left free: fenced east with the lane select they filled it to 55%, and
+# repair then buffered 2,046 reset and macro input nets against crosstalk.
+set unit_regions {
+  lanes      {lane_select}
+  sequencer  {map_parser slot_sequencer}
+}
+set region_gap           20.0
+set lane_select_width    150.0
+
+# The lane select muxes take the read data of all eight macros where the
+# channels open east. Wider spacing there thins the pins that those nets'
+# routes must reach.
+set lane_select_pad      3
+
 # Port buffers, and margins that repair keeps under the SDC's limits
 set port_buffer_cell     sg13g2_buf_4
 set repair_slew_margin   10
@@ -236,14 +274,15 @@ set hold_buffer_percent  20
 # Routing
 # ============================================================================
 
-# Share of each layer's tracks that global routing leaves free. The usual
-# reserve (0.65 on Metal2, 0.5 on Metal3, 0.15 above) overflowed by 2,957
-# tracks in the vertical channel, and any reserve on Metal2 left overflow.
+# Share of each layer's tracks that global routing leaves free. With the
+# units in their regions, the usual reserve (0.65 on Metal2, 0.5 on Metal3)
+# still overflows in the vertical channel, which read data crosses where the
+# lane select joins the two channels.
 set layer_adjustments {
-  Metal2  0.00
-  Metal3  0.00
-  Metal4  0.00
-  Metal5  0.00
+  Metal2  0.30
+  Metal3  0.30
+  Metal4  0.15
+  Metal5  0.15
 }
 
 set route_setup_margin   0.05
