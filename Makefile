@@ -369,8 +369,11 @@ scan-shift:
 
 OWN_CHECKS := clock-tree utilization hold-buffers revb-estimate xprop scan-shift
 
+# SIGNOFF_FLAGS passes --record or --release to both whole runs
+SIGNOFF_FLAGS ?=
+
 signoff: views revb-views
-	signoff run $(SIGNOFF_CFG) --out $(SIGNOFF_OUT)/pbex
+	signoff run $(SIGNOFF_CFG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pbex
 	@failed=0; \
 	for check in $(OWN_CHECKS) signoff-revb; do \
 	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "own check failed: $$check"; }; \
@@ -379,7 +382,7 @@ signoff: views revb-views
 
 # Revision B's own checks read its DEF and the parasitics of its sign-off run
 signoff-revb: revb-views
-	signoff run signoff/pbex_revb.toml --out $(SIGNOFF_OUT)/pbex_revb
+	signoff run signoff/pbex_revb.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pbex_revb
 	@failed=0; \
 	for check in clock-tree utilization hold-buffers; do \
 	  $(MAKE) --no-print-directory $$check FINAL_DEF=$(BUILD_B)/final/pbex.def \

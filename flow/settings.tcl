@@ -254,8 +254,10 @@ set clock_buffers        {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size   8
 
 # Skew of the tree itself. The 0.6 ns limit also holds the macro pins and
-# the routed wires, which add about 60 ps.
-set clock_skew_target    0.35
+# the routed wires. With the sequencer fenced in the north-east corner, a
+# bound of 0.35 ns gave 0.611 ns over every sink once routed, and 0.30 gives
+# about 0.50 ns.
+set clock_skew_target    0.30
 
 # Delay chain at the root of the AXI tree, sized to the core tree's mean at
 # the fast corner, where the crossings have the least hold margin. The chain
