@@ -10,9 +10,9 @@ requirements and the plan, and a second time by reading the plan against the
 requirements. Each finding below is a failing case that was shown on the plan,
 with its fix and the test or run that covers it. Bench runs are named by their
 plusargs (``test=NAME``) in the testbench. The status column gives the result on
-the current design: the bench runs of the sign-off run of run 20261220-route,
+the current design: the bench runs of the sign-off run of run 20261220-regions,
 the sign-off checks of that run, and the project's own scripts on its routed
-database (``runs/20261220-route.rst``).
+database (``runs/20261220-regions.rst``).
 
 2. First review
 ===============
@@ -168,11 +168,53 @@ was fixed in the specification.
      - Every bench run
      - Passed
 
-4. Known weaknesses
+4. Closure cases
+================
+
+The cases below were found on the first routed layout and its sign-off runs,
+and were closed in run 20261220-regions.
+
+.. list-table:: Closure cases
+   :header-rows: 1
+   :widths: 6 32 32 18 9
+
+   * - Case
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - C-1
+     - A core reset within the gather pipeline's depth after a frame's last slot, with a frame start offered in the first cycle after it: a gather trail that kept its contents through the reset would end the new frame or free a column that holds data
+     - Bench sweep of core resets over the last cycles of a frame, under backpressure and at the end of row 0, with the next frame extracted whole
+     - Bench ``test=resets``, mutants
+     - Passed
+   * - C-2
+     - Each reset alone during an LLR drain, at the last cycles of a row's and of a frame's pipeline, with traffic in the first cycle after it
+     - Bench points for the core reset and the AXI reset alone, with the model deciding the abort counts, the LLRs and the next frame
+     - Bench ``test=resets``
+     - Passed
+   * - C-3
+     - About 190 lane select nets cross the vertical channel, and global routing needs all tracks on every layer
+     - Lane select fenced east of the array, vertical channel a hard placement blockage, reserve of 30% on Metal2 and Metal3 and 15% above
+     - Run 20261220-regions
+     - 10 tracks over, one an edge (W-11)
+   * - C-4
+     - The notes placed the map parser and slot sequencer under the burst table, which the layout did not
+     - Both fenced under and beside the burst table; the notes describe the unfenced units
+     - Implementation section 3.2
+     - Passed
+   * - C-5
+     - Sign-off read hold at the column SRAMs' ``A_DIN`` about 30 ps below the flow
+     - The flow reads its extraction with sign-off's capacitance scaling at each corner
+     - Run 20261220-regions
+     - Passed
+
+5. Known weaknesses
 ===================
 
 The cases below were found by reasoning or by the verification work and are
-not fixed. Each is stated in the specification or covered by a pending item.
+not fixed. Each is stated in the specification, in the implementation notes
+or in a run record.
 
 .. list-table:: Known weaknesses
    :header-rows: 1
@@ -191,11 +233,26 @@ not fixed. Each is stated in the specification or covered by a pending item.
      - A row that reaches beyond symbol 255 never becomes complete
      - Frames end well before symbol 255; such a frame waits until the next frame start cuts it
    * - W-4
-     - Five drawn mutants survive: lane 1's FUSC path is never valid, and three registers are written before any read
-     - Listed in ``signoff/pending`` with its figure
+     - Four drawn mutants survive (26 of 30 caught). Lane 1's FUSC path is never valid, and the owner-table entries are read only where the row's own build wrote them, so no port shows a table that kept its contents through a reset
+     - The argument is given in ``runs/20261220-regions.rst``
    * - W-5
      - A row with few slots followed by a row of many rectangles leaves a gap while the owner table is built from the burst table
      - Throughput is stated for full PUSC rows, which meet 720 cycles
    * - W-6
      - Lane 1's permutation engine holds the FUSC mapping, which the gather schedule never uses because FUSC rows run on lane 0 alone; the mutant report shows it
      - Left as frozen at RTL freeze; removing it is a candidate for the next RTL change, with a full rebuild and sign-off
+   * - W-7
+     - The specification does not say when a frame starts waiting for its FCH, so a map message begun before a frame start and ended after it is undefined
+     - The bench ends every such message before the frame start
+   * - W-8
+     - After an AXI reset the frame stops after the current slot, which the ports cannot bound; the specification does not fix when a frame ends against its final beat, nor whether column data survives a core reset
+     - The bench checks the order and the slot boundary of the beats after an AXI reset, accepts either FRAMES or ABORT_AXI within 10 cycles of a frame's final beat, and leaves the row-0 LLRs of the frame after a core reset unchecked
+   * - W-9
+     - An AXI reset during the FCH or DL-MAP pass is not tried by the bench
+     - Open
+   * - W-10
+     - Only one point of the core-reset sweep (12 cycles before the frame's final beat) exposes a gather trail that keeps its contents through a reset
+     - The sweep calibrates its points on two whole frames and fails if a point lands elsewhere, so an RTL timing change shows rather than hides it
+   * - W-11
+     - The demappers are not fenced and stand in both channels as well as east of the lane select, so a few of their nets cross between the channels through the vertical channel, where global routing ends one track over on each of 10 edges; the fences lengthened the routed wires by 16%
+     - Detailed routing ends with no violation; described in implementation section 3.2

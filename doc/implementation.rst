@@ -96,19 +96,61 @@ pair open into one horizontal channel. The table gives each row.
    ======  ============  ===========  ========  ===================
 
 Channels A and B are about 150 um high. They hold the read capture registers,
-the address and control muxes, the hold buffers and the leaf clock buffers of
-their four macros. Rows 2 and 3 stand back to back with a 20 um gap under a
-hard placement blockage. The two macro columns stand 40 um apart, and that
-channel carries the clock trunk under a soft blockage. A 120 um strip on the
-west holds the column writer.
+the address and control muxes and the leaf clock buffers of their four macros.
+Rows 2 and 3 stand back to back with a 20 um gap under a hard placement
+blockage. The two macro columns stand 40 um apart. Beside each macro row that
+channel is a hard placement blockage and carries the clock trunk, since repair
+buffers placed there drew the read data of both channels into it. A 120 um
+strip on the west holds the column writer.
 
-3.2 Regions and pins
---------------------
+3.2 Regions
+-----------
 
-The regions follow the data flow. The east region holds the lane select,
-permutation engines, demappers and packer. The burst table macro stands R0 in
-the north-east corner with its pins facing down, above the map parser and the
-slot sequencer. The pins are placed by prefix as listed below.
+Placement fences two groups of units, each found from the placed macros. The
+lane select stands in a strip 150 um wide, 20 um east of the array, across the
+full height of both channels, so the read data of every macro leaves its
+channel eastwards and none crosses the vertical channel. The map parser and the
+slot sequencer stand in the band north of the east macro column, 20 um above
+it, and in the strip west of the burst table. The burst table macro stands R0
+in the north-east corner with its pins facing down onto the slot sequencer.
+
+Synthesis names only registers and macros by unit. Every other cell joins the
+unit whose registers its output reaches most, found by walking back from each
+register's data inputs, and a cell that reaches none joins the unit of most of
+its neighbours. ``make units-picture`` draws the placement coloured by these
+units.
+
+The placer keeps every other cell out of a fence. The demappers, the packer and
+the permutation engines are therefore not fenced, and the table gives where
+they stand. With the demappers and packer fenced east of the lane select as
+well, the fence was 55% full and repair buffered 2,046 reset and macro input
+nets against crosstalk, which left recovery on the reset tree 3.7 ns short.
+
+.. table:: Placement of the unfenced units
+
+   ======================  ==================================================
+   Unit                    Placement
+   ======================  ==================================================
+   Packer                  East of the lane select, beside the ``llr_`` pins
+   Demappers               East of the lane select below the packer, and the
+                           middle of both channels along the full array width
+   Permutation engines     North of the array's west column, next to the
+                           slot sequencer and the top of the vertical channel
+   AXI registers           North edge, next to the ``s_axi_`` pins
+   Column writer           West strip, next to the ``eq_`` pins
+   ======================  ==================================================
+
+The band north of the array's west column holds only the permutation engines
+and the AXI registers, and most of it is empty. Because the demappers stand in
+both channels, a few of their nets cross between the channels through the
+vertical channel. Those crossings hold most of the global routing overflow
+that is left: one track over on each of 10 edges, 7 of them at the top of the
+vertical channel beside row 2 (run 20261220-regions).
+
+3.3 Pins
+--------
+
+The pins are placed by prefix as listed below.
 
 .. table:: Pin sides
 
@@ -123,7 +165,7 @@ slot sequencer. The pins are placed by prefix as listed below.
    ``scan_*``
    ==========================  ======  =====================================
 
-3.3 Power grid
+3.4 Power grid
 --------------
 
 Metal1 and Metal5 are both horizontal in this kit. The Metal1 rails therefore
@@ -149,6 +191,16 @@ clock-to-output of 0.27 ns at slow and about 0.12 ns at fast. The launching
 registers lie in the writer and the lanes, away from the SRAM clock pins, so
 about two delay cells are planned on each data input, about 4% of cell area
 against the 10% hold-buffer limit.
+
+4.1 Parasitics
+--------------
+
+From detailed routing on, the flow extracts the wires with the kit's nominal
+rules and reads the result at each corner with the wire capacitance scaled as
+sign-off reads it: by 1.12 at the slow corner and by 0.88 at the fast corner.
+Hold repair on the routed design aims at 0.1 ns on that reading. Read unscaled
+at both corners, the extraction showed hold at the column SRAMs' ``A_DIN`` pins
+28 ps above sign-off's reading of the same layout (run 20261220-regions).
 
 5. Clock trees and test
 =======================

@@ -52,15 +52,44 @@ software must write them again and set the enable bit.
 4. Clocks and resets
 ====================
 
-``clk`` and ``s_axi_aclk`` must come from one PLL with the rising edges of
-``s_axi_aclk`` aligned with every second rising edge of ``clk``. The two clock
-trees are balanced inside the block. The core-clock insertion delay is at most
-2.7 ns, so that the modem can balance it with the equalizer and the decoder.
-Each reset may be asserted at any time and is released inside the block through
-two flops of its own clock.
+``clk`` and ``s_axi_aclk`` must come from one source, with the rising edges of
+``s_axi_aclk`` at the block's pins aligned with every second rising edge of
+``clk``. The block balances its two trees to each other, so the chip must
+deliver both clocks to the pins with the same delay from their source. The
+chip's own tree must balance the block's insertion delay, given below as the
+mean arrival at the block's registers, against the equalizer and the decoder.
+
+.. table:: Clock trees of each revision, slow / typical / fast (run 20261220-regions)
+
+   ==============  ===========  =========================  =========================
+   Clock           Figure       Revision A                 Revision B
+   ==============  ===========  =========================  =========================
+   ``clk``         Mean         2.112 / 1.345 / 0.902 ns   2.112 / 1.345 / 0.902 ns
+   ``clk``         Skew         0.399 / 0.255 / 0.183 ns   0.399 / 0.255 / 0.183 ns
+   ``clk``         Latest sink  2.315 / 1.484 / 1.006 ns   2.315 / 1.484 / 1.006 ns
+   ``s_axi_aclk``  Mean         2.038 / 1.286 / 0.891 ns   2.038 / 1.286 / 0.891 ns
+   ==============  ===========  =========================  =========================
+
+The mean and skew are sign-off's, over the registers. The SRAM clock pins come
+as early as 1.813 ns at the slow corner, about 0.1 ns before the earliest
+register, and with them the core tree's skew is 0.50 ns, within the 0.6 ns
+limit.
+
+Each reset may be asserted at any time and is released inside the block
+through two flops of its own clock, so the reset pins need no timing of their
+own. A core reset (``rst_n``) ends any frame, clears the column ring, the
+parser, the counters and the pipeline, and holds ``eq_ready``, ``map_ready``
+and ``llr_valid`` low while it lasts. The AXI registers keep their values. An
+AXI reset (``s_axi_aresetn``) clears every AXI register, so the enable bit
+falls, the frame in progress is aborted with cause AXI_RESET, and the AXI ready
+signals are low while it lasts. The specification's section 10.2 gives both
+in full.
 
 5. Physical integration
 =======================
+
+5.1 Views
+---------
 
 The block is delivered as the files below, made for each revision by
 ``make views`` and ``make revb-views``. The timing and IR figures of each
@@ -81,15 +110,6 @@ revision are in ``timing-summary.txt`` and ``ir-summary.txt`` of its run folder.
    ``pbex_shift.sdc``
    ==================================  ==============================================
 
-Signals use Metal1 to Metal5. The supply pins are the TopMetal1 straps, and
-TopMetal2 is left to the chip's grid, which must join the straps from above.
-The static IR-drop limit of 3% a rail is the sum of the chip's share and the
-block's share, and the block's own drop is given in its IR summary.
-
-The ``eq_`` pins lie on the west edge, ``map_`` and ``llr_`` on the east edge
-and ``s_axi_`` on the north edge, with ``clk``, ``rst_n`` and the scan pins at
-the north edge's centre.
-
 The timing views are written without port drivers and must be timed with
 propagated clocks. Their clock-to-output arcs hold delays before derating,
 while their setup and hold arcs already include the block's 5% derates, so
@@ -103,10 +123,73 @@ as sign-off extracts them. The SDC counts the port budgets of each clock from
 the clock pin of one register near the mean arrival (``-reference_pin``), so
 it must be read with the netlist ``pbex.v``.
 
+5.2 Outline and pins
+--------------------
+
+The die is 2,447.04 by 1,538.46 um, the same for both revisions. Its 364 signal
+pins stand on three edges, on Metal2 along the north edge and on Metal3 along
+the east and west edges, two tracks apart. ``pbex.pins.txt`` lists them by
+edge in order with their positions, and revision B keeps revision A's pins and
+order exactly.
+
+.. table:: Pin edges
+
+   ==========================  ======  =======  =====================================
+   Ports                       Edge    Pins     Position
+   ==========================  ======  =======  =====================================
+   ``eq_*``                    West    79       Middle, between the two channels
+   ``map_*``                   East    165      Upper half
+   ``llr_*``                   East             Middle
+   ``s_axi_*``                 North   120      West of centre
+   ``clk``, ``rst_n``,         North            Centre
+   ``scan_*``
+   ==========================  ======  =======  =====================================
+
+The south edge holds no pins. The abstract covers Metal1 to TopMetal1 over the
+whole die, so the chip must not route over the block below TopMetal2.
+
+5.3 Supplies
+------------
+
+The supply pins ``VDD`` and ``VSS`` are the block's vertical TopMetal1 straps
+(36 and 32 pin shapes). TopMetal2 is left to the chip's grid, which must join
+the straps from above along their length. The static IR-drop limit of 3% a rail
+is shared between the block and the chip. The block's own drop with ideal
+supplies on the straps is 1.98 mV (0.165%) on ``VDD`` and 1.38 mV on ``VSS`` in revision A and
+the same within 0.01 mV in revision B, which leaves about 2.8% to the chip's
+grid.
+
 6. Test
 =======
 
-The block has full scan with eight chains. Chain 7 holds the AXI domain and
-chains 0 to 6 the core domain. In shift mode ``scan_en`` and ``scan_mode`` are
-high and both clocks run at 25 MHz. Memory test is not part of this block, and
-the SRAM BIST ports are tied inactive.
+The block has full scan with eight chains, stitched by location. In shift mode
+``scan_en`` and ``scan_mode`` are high, both clocks run at 25 MHz, the clock
+gates are transparent and the reset synchronizers are bypassed. In functional
+mode both must be held low.
+
+.. table:: Scan chains
+
+   =======  ==========  ==========
+   Chain    Domain      Flops
+   =======  ==========  ==========
+   0        core        738
+   1 to 2   core        737
+   3        core        738
+   4 to 6   core        737
+   7        AXI         57
+   =======  ==========  ==========
+
+Memory test is not part of this block. Each SRAM's BIST port is tied inactive,
+its ``A_DLY`` pin is tied high as the macro's datasheet asks, and its byte
+masks are tied to all ones.
+
+7. Revisions A and B
+====================
+
+Revision B is a timing ECO on revision A's routed database. It holds revision
+A's RTL, netlist logic, clock-tree topology, macros, pins, pin order and
+outline, so the chip's floorplan, pin assignment and clocking serve both.
+Revision B tightens the hold uncertainty from 40 to 60 ps and the maximum
+transition from 1.5 to 1.0 ns. To meet them it adds hold buffers and resizes
+and moves a few cells (1.15% of the instances), so its timing views and
+its SPEF differ from revision A's and must not be mixed with them.

@@ -20,7 +20,12 @@ follow the table.
    20261220-place             a1767f0   placement    +0.366     0          n/a       n/a         n/a      674,523      ``20261220-first-placement.rst``
    20261220-route             b5b2011   sign-off     +0.445     0          +0.062    0           0        684,660      ``20261220-route.rst``
    20261220-revb              8e7a291   sign-off     +0.445     0          +0.033    0           0        686,072      ``20261220-revb.rst``
+   20261220-regions           a005c24    sign-off     +0.431     0          +0.039    10 (grt)    0        698,199      ``20261220-regions.rst``
+   20261220-regions-revb      a005c24    sign-off     +0.431     0          +0.019    10 (grt)    0        699,965      ``20261220-regions.rst``
    =========================  ========  ===========  =========  =========  ========  ==========  =======  ===========  =====================================
 
-(e) is the synthesis tool's estimate of the layout. Run 20261220-revb is
-revision B, judged with 60 ps of hold uncertainty.
+(e) is the synthesis tool's estimate of the layout. Runs 20261220-revb and
+20261220-regions-revb are revision B, judged with 60 ps of hold uncertainty.
+Overflow is that of global routing, in tracks. Runs 20261220-route and
+20261220-revb routed with no reserve, and the regions runs with 30% on Metal2
+and Metal3 and 15% above.

@@ -10,62 +10,77 @@ implemented flat in IHP SG13G2 at 123.2 MHz with nine SRAM macros. Revision A is
 the base design, and revision B is a timing-ECO stepping on revision A's routed
 database.
 
-![Routed layout of revision A, run 20261220-route](runs/20261220-route/layout.png)
+![Routed layout of revision A, run 20261220-regions](runs/20261220-regions/layout.png)
 
 The picture shows the eight column SRAMs in two macro columns and four rows
-in the west and centre, the burst table in the north-east corner, and the
-read buses that run from the two channels to the lanes in the east.
+in the west and centre, the burst table in the north-east corner above the
+slot sequencer, the lane select in a strip east of the array, and the read
+buses that run from the two channels to it.
 
 ## Targets and results
 
-The figures below come from run 20261220-route (revision A, commit b5b2011)
-and run 20261220-revb (revision B, commit 8e7a291) and their whole sign-off
-runs (`runs/20261220-route.rst`, `runs/20261220-revb.rst`). (o) marks the
-project's own scripts.
-Placed cells include 5,218 scan flops, the clock trees, hold and port buffers
-and the tie cells of the macros' unused pins.
+The figures below come from run 20261220-regions (revision A and its
+revision B stage, both built at commit a005c24) and the whole sign-off runs
+recorded from them in `runs/signoff.csv` (`runs/20261220-regions.rst`). (o)
+marks the project's own scripts. Placed cells include 5,218 scan flops, the
+clock trees, hold and port buffers and the tie cells of the macros' unused
+pins.
 
 | Target | Limit (A; B where it differs) | Revision A | Revision B | Source |
 |---|---|---|---|---|
-| Core clock, setup | 123.2 MHz (8.1169 ns), 250 ps uncertainty | WNS +0.445 ns | WNS +0.445 ns | sign-off slack |
+| Core clock, setup | 123.2 MHz (8.1169 ns), 250 ps uncertainty | WNS +0.431 ns | WNS +0.431 ns | sign-off slack |
 | AXI clock | 61.6 MHz, synchronous 2:1 | met | met | sign-off slack |
-| Hold | 40 ps; B 60 ps uncertainty, both corners | WNS +0.062 ns | WNS +0.033 ns | sign-off slack |
-| Max transition | 1.5 ns; B 1.0 ns | met | met, worst 0.841 ns | sign-off electrical |
-| Core insertion delay (o) | 2.7 ns | 1.857 ns slow, 0.884 ns fast | 1.860 ns slow, 0.884 ns fast | `make clock-tree` |
-| Core skew (o) | 0.6 ns | 0.462 ns slow, 0.255 ns fast | 0.467 ns slow, 0.257 ns fast | `make clock-tree` |
+| Hold | 40 ps; B 60 ps uncertainty, both corners | WNS +0.039 ns | WNS +0.019 ns | sign-off slack |
+| Max transition | 1.5 ns; B 1.0 ns | met | met, worst 0.785 ns | sign-off electrical |
+| Core insertion delay (o) | 2.7 ns | 2.315 ns slow, 1.006 ns fast | 2.315 ns slow, 1.006 ns fast | `make clock-tree` |
+| Core skew (o) | 0.6 ns | 0.502 ns slow, 0.266 ns fast | 0.497 ns slow, 0.268 ns fast | `make clock-tree` |
 | Port delays | eq 3.2, map 4.1, llr 4.1, AXI 7.3 ns | met | met | sign-off slack, sdc |
-| Hold-buffer area (o) | under 10% of cell area | 0.46% | 0.47% | `make hold-buffers` |
-| Utilization (o) | 53% | 52.63% | 52.67% | `make utilization` |
+| Hold-buffer area (o) | under 10% of cell area | 0.84% | 0.85% | `make hold-buffers` |
+| Utilization (o) | 53% | 53.00% | 53.04% | `make utilization` |
 | Core aspect (o) | 1.6:1 | 1.601:1 | 1.601:1 | `make utilization` |
-| Static IR drop | 3% a rail | 0.19% (2.31 mV) | 0.19% | sign-off ir |
-| ECO edits | B: at most 3% | n/a | 0.88% (46 added, 228 resized, 81 moved) | sign-off frozen, goal |
+| Static IR drop | 3% a rail | 0.165% (1.98 mV) | 0.164% | sign-off ir |
+| ECO edits | B: at most 3% | n/a | 1.15% | sign-off frozen, goal |
 | Throughput | two PUSC columns in 720 cycles | 720 cycles | same RTL | bench `drain_cycles` |
 | Gather latency | 8 cycles | 7 cycles | same RTL | RTL assertion, every bench run |
-| Cells | about 31,000 placed | 40,508 placed, 33,110 synthesized | 40,554 placed | sign-off size |
+| Mutants | 85% caught | 26 of 30 | same bench | sign-off mutants |
+| Cells | about 31,000 placed | 41,816 placed, 33,110 synthesized | 41,892 placed | sign-off size |
 | DRC, LVS | clean | 0 markers, passed | 0 markers, passed | sign-off drc, lvs |
+
+Timing and IR summaries of both revisions, written by `make summaries`,
+stand in `runs/20261220-regions/` and `runs/20261220-regions-revb/`.
 
 ## Status
 
-Revision A is not signed off. Its whole sign-off run on run 20261220-route,
-recorded in `runs/signoff.csv`, ends in SIGNOFF OPEN: 28 checks pass (bench,
-coverage, gate-level simulation, equivalence with the netlist and with the RTL,
-structure, crossings, placement, macros, grid, antennas, parasitics,
-electrical, slack at every corner and mode, clocks, constraints, power, IR drop,
-routing, DRC, LVS and the throughput goal), and one is open:
+Closed: both revisions pass sign-off. The whole run of each ends in SIGNOFF
+PASS (`pbex`: 29 checks passed, `pbex_revb`: 30), with bench, mutants,
+coverage, gate-level simulation, equivalence, crossings, slack at every corner
+and mode, clocks, electrical, IR drop, routing, antennas, DRC and LVS among
+them, and `signoff/pending` is empty. The project's own checks (clock tree,
+utilization, hold buffers, revision B estimate, four-state reset run and scan
+shift through all eight chains) pass on both layouts.
 
-* Mutants: 25 of 30 drawn mutants are caught, and 26 are needed. The five
-  survivors change nothing at the ports (lane 1 is never valid in a FUSC row,
-  and the other three are registers written before any read). The row stands
-  in `signoff/pending`.
+Open, and listed in `doc/design_review.rst` section 5:
 
-The project's own checks (clock tree, utilization, hold buffers, revision B
-estimate, four-state reset run and scan shift through all eight chains) pass
-on the same layout.
+* Global routing keeps its reserve (30% on Metal2 and Metal3, 15% above) but
+  for one track on each of 10 edges, most at the top of the vertical channel,
+  where a few demapper nets cross between the channels. Detailed routing ends
+  with no violation.
+* The fences lengthened the routed wires by 16% (3.05 m to 3.53 m).
+* Revision B's worst hold is 19 ps, in shift mode on the `scan_in[7]` port
+  path, which the flow's functional-mode hold repair does not see.
+* Lane 1 carries a FUSC mapping that no schedule uses (two of the four
+  surviving mutants), and the checks do not compare a data rectangle with the
+  FCH slots (specification section 8.3).
+* An AXI reset during the FCH or DL-MAP pass is not tried by the bench.
+* Only `LANES = 2` was built.
 
-Revision B, the timing ECO on revision A's routed database, is not signed off
-either. Its whole sign-off run ends in SIGNOFF OPEN with 29 checks passed,
-frozen and the 3% edit goal among them, and the same mutant item open, since
-the RTL and bench are revision A's.
+The specification deviates from the standard in three points (its section 14):
+
+* D-1: FUSC pilots follow the specification's own layout, not the standard's
+  variable and constant sets, and the equalizer must use the same layout.
+* D-2: the DL-MAP's CID switch IE is skipped, so no IE carries a CID list.
+* D-3: optional FUSC, AMC types other than 2x3 and a used subchannel bitmap
+  other than 0x3F are not supported and abort the frame.
 
 ## RTL freeze
 
