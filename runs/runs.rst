@@ -29,3 +29,6 @@ follow the table.
 Overflow is that of global routing, in tracks. Runs 20261220-route and
 20261220-revb routed with no reserve, and the regions runs with 30% on Metal2
 and Metal3 and 15% above.
+
+Run 20261220-handoff wrote, read back and timed the hand-off views of both
+revisions of run 20261220-regions (``20261220-handoff.rst``).
