@@ -32,3 +32,6 @@ and Metal3 and 15% above.
 
 Run 20261220-handoff wrote, read back and timed the hand-off views of both
 revisions of run 20261220-regions (``20261220-handoff.rst``).
+
+Run 20261220-release built commit e73f7e3 from a fresh clone and passed the
+release sign-off at both levels (``20261220-release.rst``).

@@ -82,6 +82,15 @@ The specification deviates from the standard in three points (its section 14):
 * D-3: optional FUSC, AMC types other than 2x3 and a used subchannel bitmap
   other than 0x3F are not supported and abort the frame.
 
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. Its figures are those above, from the layouts
+built at commit a005c24. A fresh clone of commit e73f7e3, whose code and
+settings are a005c24's, gave SIGNOFF PASS for `pbex` and `pbex_revb` under
+`signoff run --release`, with the same layouts and recorded figures
+(`runs/20261220-release.rst`). The commits after it change only documents and
+run records.
+
 ## RTL freeze
 
 The RTL is frozen from commit b5b2011. The outline is fixed from the first
