@@ -110,6 +110,8 @@ the equivalence proof of that netlist, the early sign-off of the placed design
 and the floorplan and scan check. `make signoff` rebuilds both revisions from a
 clean checkout to GDS, writes the hand-off views (GDS, LEF, Liberty, netlist,
 SPEF and SDC) and runs the whole sign-off and the project's own checks.
+`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from those runs, and
+`SIGNOFF_FLAGS=--release` runs the release sign-off instead.
 `make views-readback` reads every hand-off SDC, SPEF, LEF and Liberty view
 into fresh timing sessions and fails on any warning or on constraints that
 differ from those written, and `make views-figures SIGNOFF_RUN=NAME` sets the
