@@ -177,8 +177,10 @@ can show what the table held at reset.
 ==============
 
 The timing and IR summaries in both run folders were written by ``make
-summaries`` from these sign-off runs, and the pictures by ``make
-units-picture`` and the finishing stage (reduced to 800 pixels).
+summaries`` from these sign-off runs. ``units.png`` was drawn by ``make
+units-picture``, ``units-before.png`` by the same script from the units that
+``flow/units.tcl`` gives on run 20261220-route's placed database, and the
+layout pictures by the finishing stage (reduced to 800 pixels wide).
 
 The overflow of section 2 is left to detailed routing, which closes it. The 432
 compare points of the demapper's thresholds rest on 20,000 random cycles in the
