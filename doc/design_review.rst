@@ -256,3 +256,6 @@ or in a run record.
    * - W-11
      - The demappers are not fenced and stand in both channels as well as east of the lane select, so a few of their nets cross between the channels through the vertical channel, where global routing ends one track over on each of 10 edges; the fences lengthened the routed wires by 16%
      - Detailed routing ends with no violation; described in implementation section 3.2
+   * - W-12
+     - Revision B's worst hold with its 60 ps of uncertainty is 19 ps, in shift mode from ``scan_in[7]`` to the first flop of the AXI chain; the flow repairs hold in the functional mode alone, so shift-mode port paths keep what placement gives them
+     - Met at sign-off; a shift-mode hold round in the revision B stage is the remedy if the margin must grow
