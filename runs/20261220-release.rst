@@ -35,8 +35,9 @@ The own checks printed, for each revision in turn::
 1. Not checked
 ==============
 
-The lock check found no locked copy to compare with from the clone and was
-not applicable there. It passed in the recorded runs of 20261220-regions. At
+The lock check found no locked copy of the limits to compare with in the
+clone and was not applicable there. In the two verdict files its reason line
+is restated in these terms and marked so; every other line is as printed. It passed in the recorded runs of 20261220-regions. At
 this size the release run leaves out the kit's extra DRC rules and the density
 check (the drc notes say so), and the SRAM macros are black boxes to DRC and
 LVS. The GDS files differ from the earlier build only in their header's time

@@ -84,7 +84,7 @@ The specification deviates from the standard in three points (its section 14):
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its figures are those above, from the layouts
+Release 1.0 is commit e73f7e3. Its figures are those above, from the layouts
 built at commit a005c24. A fresh clone of commit e73f7e3, whose code and
 settings are a005c24's, gave SIGNOFF PASS for `pbex` and `pbex_revb` under
 `signoff run --release`, with the same layouts and recorded figures
