@@ -14,6 +14,10 @@
 RUN_SYNTH     = gatesyn tools/synth.tcl
 SYNTH_INPUTS  = tools/synth.tcl
 
+# Arguments: top module, Verilog of an ECO's added logic, netlist to write
+RUN_ECO_SYNTH     = gatesyn tools/eco_synth.tcl
+ECO_SYNTH_INPUTS  = tools/eco_synth.tcl
+
 # ============================================================================
 # Place and route
 # ============================================================================
