@@ -265,6 +265,120 @@ HANDOFF_VIEWS_B = $(VIEWS_B)/pbex.lef $(VIEWS_B)/pbex.pins.txt \
 revb-views: $(FINAL_GDS_B) $(HANDOFF_VIEWS_B)
 
 # ============================================================================
+# Revision C: functional ECO on revision B's routed database
+# ============================================================================
+
+# The patched RTL, bench and specification stand in a copy, and the frozen
+# files stay as they are. BUILD is set per target as for revision B.
+BUILD_C     ?= build/pbex_revc
+SCAN_ORDER_A := $(BUILD)/scan_chains.txt
+STAMPS_C    := $(BUILD_C)/stamps
+SOURCE_C    := $(BUILD_C)/source
+DESIGN_C    := $(SOURCE_C)/design.json
+PATCH_C     := eco/revc.patch
+LOGIC_C     := eco/revc_logic.v
+FINAL_DB_C  := $(BUILD_C)/final/pbex.odb
+FINAL_GDS_C := $(BUILD_C)/final/pbex.gds
+VIEWS_C     := $(BUILD_C)/views
+SDC_C       := SDC_FUNC=$(BUILD_C)/final/pbex_func.sdc SDC_SHIFT=$(BUILD_C)/final/pbex_shift.sdc
+ECO_C       := flow/eco_revc.tcl flow/eco_revc_shift.tcl flow/eco_revc_finish.tcl flow/eco_procs.tcl \
+               flow/settings_revc.tcl
+
+$(shell mkdir -p $(BUILD_C)/logs $(STAMPS_C))
+
+.PHONY: revc-source revc-synth revc revc-views revc-views-readback revc-views-figures signoff-revc \
+        revc-sim ci-signoff-revc
+
+$(STAMPS_C)/source: FORCE
+	@$(STAMP) $@ $(PATCH_C) scripts/apply_eco.py $(RTL_FILES) $(BENCH_FILES) design.json doc/specification.rst \
+	  $(wildcard tests/cases/*)
+
+$(DESIGN_C): $(STAMPS_C)/source
+	python3 scripts/apply_eco.py $(PATCH_C) $(SOURCE_C)
+
+revc-source: $(DESIGN_C)
+
+RTL_FILES_C = $(shell python3 scripts/design.py files $(DESIGN_C))
+
+# The patched RTL's netlist, which the ECO's netlist is proved equal to
+$(STAMPS_C)/synth: $(STAMPS_C)/source FORCE
+	@$(STAMP) $@ $< $(SDC_FUNC) $(SYNTH_INPUTS)
+
+$(BUILD_C)/synth/pbex.v: private override BUILD = $(BUILD_C)
+$(BUILD_C)/synth/pbex.v: $(STAMPS_C)/synth | $(DESIGN_C)
+	$(RUN_SYNTH) $(RTL_FILES_C) 2>&1 | tee $(BUILD_C)/logs/synth.log; exit $${PIPESTATUS[0]}
+
+revc-synth: $(BUILD_C)/synth/pbex.v
+
+# The added logic alone, in cells
+$(STAMPS_C)/logic: FORCE
+	@$(STAMP) $@ $(LOGIC_C) $(ECO_SYNTH_INPUTS)
+
+$(BUILD_C)/eco/revc_logic.v: $(STAMPS_C)/logic
+	@mkdir -p $(@D)
+	$(RUN_ECO_SYNTH) revc_logic $(LOGIC_C) $@ 2>&1 | tee $(BUILD_C)/logs/eco_logic.log; exit $${PIPESTATUS[0]}
+
+# Three passes: the logic with functional repair, hold in shift mode, then
+# budgets and outputs. One stamp covers them, the picture and the GDS.
+$(STAMPS_C)/revc: $(STAMPS_B)/revb $(STAMPS_C)/logic FORCE
+	@$(STAMP) $@ $(STAMPS_B)/revb $(STAMPS_C)/logic $(ECO_C) flow/common.tcl tools/pnr_hooks.tcl scripts/layout_image.tcl \
+	  scripts/def_to_gds.py $(FLOW_COMMON) $(SDC_SHIFT)
+
+$(FINAL_DB_C): private override BUILD = $(BUILD_C)
+$(FINAL_DB_C): $(STAMPS_C)/revc | $(FINAL_DB_B) $(BUILD_C)/eco/revc_logic.v
+	@mkdir -p $(@D)
+	IN_DB=$(FINAL_DB_B) OUT_DB=$(BUILD_C)/5_eco_func.odb ECO_LOGIC=$(BUILD_C)/eco/revc_logic.v \
+	  SCAN_ORDER=$(SCAN_ORDER_A) $(RUN_PNR) flow/eco_revc.tcl
+	IN_DB=$(BUILD_C)/5_eco_func.odb OUT_DB=$(BUILD_C)/5_eco_shift.odb $(RUN_PNR) flow/eco_revc_shift.tcl
+	IN_DB=$(BUILD_C)/5_eco_shift.odb OUT_DB=$@ $(RUN_PNR) flow/eco_revc_finish.tcl
+	DEF=$(BUILD_C)/final/pbex.def IMAGE=$(BUILD_C)/final/pbex.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash scripts/layout_image.tcl
+
+$(FINAL_GDS_C): $(FINAL_DB_C)
+	klayout -zz -rd in_def=$(BUILD_C)/final/pbex.def -rd out_gds=$@ -r scripts/def_to_gds.py
+
+revc: $(FINAL_GDS_C) $(BUILD_C)/synth/pbex.v
+
+$(STAMPS_C)/views: $(STAMPS_C)/revc FORCE
+	@$(STAMP) $@ $< $(VIEW_SCRIPTS)
+
+$(VIEWS_C)/pbex.lef: private override BUILD = $(BUILD_C)
+$(VIEWS_C)/pbex.lef: $(STAMPS_C)/views | $(FINAL_DB_C)
+	rm -rf $(VIEWS_C) && mkdir -p $(VIEWS_C) $(BUILD_C)/readback
+	IN_DB=$(FINAL_DB_C) OUT_DIR=$(VIEWS_C) $(RUN_PNR) scripts/write_views.tcl
+
+$(VIEWS_C)/pbex_typ.spef: $(VIEWS_C)/pbex.lef ;
+
+$(VIEWS_C)/pbex_slow.spef $(VIEWS_C)/pbex_fast.spef: $(VIEWS_C)/pbex_%.spef: $(VIEWS_C)/pbex_typ.spef
+	python3 scripts/scale_spef.py $* $< $@
+
+$(VIEWS_C)/pbex_%.lib: private override BUILD = $(BUILD_C)
+$(VIEWS_C)/pbex_%.lib: $(VIEWS_C)/pbex_%.spef
+	IN_DB=$(FINAL_DB_C) OUT_DIR=$(VIEWS_C) CORNER=$* $(SDC_C) $(RUN_PNR) scripts/write_liberty.tcl
+
+$(VIEWS_C)/pbex_%.sdc: private override BUILD = $(BUILD_C)
+$(VIEWS_C)/pbex_%.sdc: $(foreach corner,$(CORNERS),$(VIEWS_C)/pbex_$(corner).spef)
+	IN_DB=$(FINAL_DB_C) OUT_DIR=$(VIEWS_C) MODE=$* CLOCKS=$(BUILD_C)/readback/pbex_$*.written.clocks \
+	  $(SDC_C) $(RUN_PNR) scripts/write_sdc.tcl
+
+$(VIEWS_C)/pbex.pins.txt: $(VIEWS_C)/pbex.lef scripts/pin_order.py
+	python3 scripts/pin_order.py $(BUILD_C)/final/pbex.def $@
+
+HANDOFF_VIEWS_C = $(VIEWS_C)/pbex.lef $(VIEWS_C)/pbex.pins.txt \
+                  $(foreach corner,$(CORNERS),$(VIEWS_C)/pbex_$(corner).lib $(VIEWS_C)/pbex_$(corner).spef) \
+                  $(foreach mode,$(MODES),$(VIEWS_C)/pbex_$(mode).sdc)
+
+revc-views: revc $(HANDOFF_VIEWS_C)
+
+# The patched bench in the simulator, and C's bench under sign-off
+revc-sim: $(DESIGN_C)
+	python3 scripts/design.py plusargs $(DESIGN_C) | while read -r plusargs; do \
+	  $(RUN_SIM) --top $(BENCH_TOP) $(addprefix -I ,$(shell python3 scripts/design.py bench_inc $(DESIGN_C))) \
+	    $(RTL_FILES_C) $(shell python3 scripts/design.py bench_files $(DESIGN_C)) $(SIM_MODELS) \
+	    $$plusargs +period_ns=8.1169 || exit 1; \
+	done
+
+# ============================================================================
 # Hand-off views read back, and the figures of the run records
 # ============================================================================
 
@@ -281,10 +395,14 @@ views-readback: views
 revb-views-readback: revb-views
 	python3 scripts/readback.py $(VIEWS_B) $(BUILD_B)/final/pbex.def $(BUILD_B)/readback $(READBACK_OPTIONS)
 
+revc-views-readback: revc-views
+	python3 scripts/readback.py $(VIEWS_C) $(BUILD_C)/final/pbex.def $(BUILD_C)/readback $(READBACK_OPTIONS)
+
 # Port timing of the Liberty views next to flat timing with the parasitics
 # of a sign-off run of the same layout, e.g. SIGNOFF_RUN=full2
 SIGNOFF_RUN     ?= pbex
 SIGNOFF_RUN_B   ?= pbex_revb
+SIGNOFF_RUN_C   ?= pbex_revc
 FIGURES_OPTIONS = --threads $(THREADS) --corners $(CORNERS)
 
 views-figures: views-readback
@@ -294,6 +412,10 @@ views-figures: views-readback
 revb-views-figures: revb-views-readback
 	python3 scripts/view_figures.py $(VIEWS_B) $(BUILD_B)/final/pbex.def $(SIGNOFF_OUT)/$(SIGNOFF_RUN_B) \
 	  $(BUILD_B)/readback $(BUILD_B)/readback/view-figures.txt $(FIGURES_OPTIONS)
+
+revc-views-figures: revc-views-readback
+	python3 scripts/view_figures.py $(VIEWS_C) $(BUILD_C)/final/pbex.def $(SIGNOFF_OUT)/$(SIGNOFF_RUN_C) \
+	  $(BUILD_C)/readback $(BUILD_C)/readback/view-figures.txt $(FIGURES_OPTIONS)
 
 # Timing and IR figures of one sign-off run, into the folder of its record:
 # make summaries RUN=20261220-route SIGNOFF_RUN=full2
@@ -360,41 +482,66 @@ hold-buffers:
 revb-estimate:
 	DEF=$(FINAL_DEF) SPEF=$(PARASITICS)/slow_1p08V_125C.spef $(LAYOUT_RUN) scripts/revb_estimate.tcl
 
+# A revision passes its own RTL, routed netlist and chain order
+XPROP_RTL     = $(RTL_FILES)
+FINAL_NETLIST = $(BUILD)/final/pbex.v
+CHAIN_ORDER   = $(BUILD)/scan_chains.txt
+
 xprop:
-	$(RUN_XPROP) $(RTL_FILES) $(KIT_SIM_MODELS)
+	$(RUN_XPROP) $(XPROP_RTL) $(KIT_SIM_MODELS)
 
 scan-shift:
-	chains=$$(python3 scripts/scan_chains.py $(BUILD)/final/pbex.v --order $(BUILD)/scan_chains.txt) || exit 1; \
-	$(RUN_SCAN_SHIFT) $(BUILD)/final/pbex.v $(KIT_SIM_MODELS) $$chains
+	chains=$$(python3 scripts/scan_chains.py $(FINAL_NETLIST) --order $(CHAIN_ORDER)) || exit 1; \
+	$(RUN_SCAN_SHIFT) $(FINAL_NETLIST) $(KIT_SIM_MODELS) $$chains
 
 OWN_CHECKS := clock-tree utilization hold-buffers revb-estimate xprop scan-shift
 
-# SIGNOFF_FLAGS passes --record or --release to both whole runs
+# SIGNOFF_FLAGS passes --record or --release to the three whole runs, which
+# go one after the other
 SIGNOFF_FLAGS ?=
 
-signoff: views revb-views
+signoff: views revb-views revc-views
 	signoff run $(SIGNOFF_CFG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pbex
 	@failed=0; \
-	for check in $(OWN_CHECKS) signoff-revb; do \
+	for check in $(OWN_CHECKS) signoff-revb signoff-revc; do \
 	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "own check failed: $$check"; }; \
 	done; \
 	test $$failed -eq 0
 
-# Revision B's own checks read its DEF and the parasitics of its sign-off run
+# The own checks of revisions B and C read their DEF, netlist and chain
+# order, and the parasitics of their sign-off run. Revision B has revision
+# A's RTL and chains.
+REVB_CHECKS = FINAL_DEF=$(BUILD_B)/final/pbex.def FINAL_NETLIST=$(BUILD_B)/final/pbex.v \
+              CHAIN_ORDER=$(BUILD)/scan_chains.txt PARASITICS=$(SIGNOFF_OUT)/pbex_revb/parasitics
+REVC_CHECKS = FINAL_DEF=$(BUILD_C)/final/pbex.def FINAL_NETLIST=$(BUILD_C)/final/pbex.v \
+              CHAIN_ORDER=$(BUILD_C)/final/scan_chains.txt PARASITICS=$(SIGNOFF_OUT)/pbex_revc/parasitics \
+              XPROP_RTL="$(RTL_FILES_C)"
+
 signoff-revb: revb-views
 	signoff run signoff/pbex_revb.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pbex_revb
 	@failed=0; \
-	for check in clock-tree utilization hold-buffers; do \
-	  $(MAKE) --no-print-directory $$check FINAL_DEF=$(BUILD_B)/final/pbex.def \
-	    PARASITICS=$(SIGNOFF_OUT)/pbex_revb/parasitics || { failed=$$((failed + 1)); echo "own check failed: $$check"; }; \
+	for check in clock-tree utilization hold-buffers xprop scan-shift; do \
+	  $(MAKE) --no-print-directory $$check $(REVB_CHECKS) || { failed=$$((failed + 1)); echo "own check failed: $$check"; }; \
+	done; \
+	test $$failed -eq 0
+
+signoff-revc: revc-views
+	signoff run signoff/pbex_revc.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pbex_revc
+	@failed=0; \
+	for check in clock-tree utilization hold-buffers xprop scan-shift; do \
+	  $(MAKE) --no-print-directory $$check $(REVC_CHECKS) || { failed=$$((failed + 1)); echo "own check failed: $$check"; }; \
 	done; \
 	test $$failed -eq 0
 
 # Each step runs even when an earlier one fails, and the last line counts them
-CI_STEPS := ci-signoff check-placed equivalence early check-floorplan
+CI_STEPS := ci-signoff ci-signoff-revc check-placed equivalence early check-floorplan
 
 ci-signoff:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci
+
+# Revision C's bench on the patched copy
+ci-signoff-revc: revc-source
+	signoff run signoff/pbex_revc.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_revc
 
 ci:
 	@passed=0; failed=0; \

@@ -237,3 +237,81 @@ when the edits pass 3%, the hold-cell area passes 10% or setup goes negative.
 Revision B has its own sign-off configuration, ``signoff/pbex_revb.toml``. It
 holds the layout to revision A's logic, clock tree, pins, pin order and
 outline, and its goal bounds the share of added, resized and moved cells at 3%.
+
+7. Revision C
+=============
+
+Revision C adds the map check of the specification's revision C section. It is
+a functional ECO on revision B's routed database, under its own sign-off
+configuration, ``signoff/pbex_revc.toml``, with revision B's limits. The RTL,
+model, bench and specification changes are the patch ``eco/revc.patch``, which
+make applies to a copy in ``build/pbex_revc/source``. The frozen files stay as
+they are, so make still rebuilds revisions A and B unchanged.
+
+7.1 Logic
+---------
+
+The check reuses the data pass's row planner. A flag, ``map_checked``, is
+cleared at frame start. While it is clear, the planner builds each row's owner
+table as usual but hands no row to the walker. After the last row it sets the
+flag and starts again at row ``Rm``, and the data pass then runs as in revision
+B. A claim that meets a subchannel already in the row's mask aborts the frame
+with cause FORMAT. The check pass starts row 0's mask with the FCH subchannels
+of the frame's segment, so an FCH clash is the same compare.
+
+The plan expected no new register, with the walk in the planner's spare state
+code. That form needs the row advance, the zone switch and the end-of-frame
+compare a second time in gates, while the flag reuses them, so the flag was
+chosen. It is one register, which joins a scan chain.
+
+The change is written for the ECO as logic on revision B's registers
+(``eco/revc_logic.v``). Each changed register's next state is a function of its
+present next state in revision B and of register outputs. Synthesis gives 278
+cells. Most of them compute the claimed subchannel range again from the claim
+registers, since revision B's netlist has no net that holds it. Synthesis
+merged that compare into the owner tables' enables.
+
+.. table:: Registers whose next state changes
+
+   ==========================================  =========================================
+   Register                                    Change
+   ==========================================  =========================================
+   ``plan_state``, ``plan_start``,             Restart at row ``Rm`` after the last
+   ``plan_zone``, ``plan_age``                 checked row
+   ``next_loaded``                             No row handed on while checking
+   ``next_mask`` bits of the three FCH groups  FCH subchannels at the start of row 0
+   ``aborting``, ``frame_abort``,              Abort on a clash, counted as FORMAT
+   ``abort_counted``, ``abort_counted_cause``
+   ``map_checked`` (new)                       Set after the last checked row
+   ==========================================  =========================================
+
+7.2 Stage
+---------
+
+The stage runs in three passes on revision B's database.
+
+1. ``flow/eco_revc.tcl`` finds the registers by name. Each listed register's D
+   pin moves to the logic's output, and its former net becomes the logic's
+   input. The new register takes the clock leaf net, reset and scan enable of
+   ``plan_state[0]`` and joins that register's scan chain right after it. The
+   cells join the sequencer's region, are placed at the mean place of the
+   placed cells on their nets and legalized with every revision B cell locked.
+   The touched nets are routed again incrementally. Rounds of slew, setup and
+   hold repair with a hold margin of 50 ps follow, as in revision B.
+2. ``flow/eco_revc_shift.tcl`` times shift mode alone and repairs its hold,
+   the ``scan_in`` port paths included, which revision B leaves as placed.
+3. ``flow/eco_revc_finish.tcl`` counts the edits against revision B, writes the
+   DEF, netlist, chain order and mode constraints, and stops on negative setup
+   or an edit share over the budget.
+
+7.3 Edit budget
+---------------
+
+The logic and its register are 279 cells, 0.67% of revision B's 41,892 placed
+cells. The logic adds loads to 69 register outputs, and in the sequencer's
+dense region about one net in three was expected to need a buffer for slew or
+fanout, with a few hold buffers in shift mode. An allowance of 140 cells
+(0.33%) covers that, so the goal on added, resized and moved cells is 1.0%.
+Run 20261221-revc added 309 cells (0.73%): the 279, 28 buffers for slew and
+fanout and 2 hold buffers on shift paths. No cell of revision B was resized,
+moved or removed.

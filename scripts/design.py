@@ -2,7 +2,7 @@
 # ============================================================================
 # design.py : fields of design.json for make
 # ============================================================================
-# Usage: design.py files | inc | bench_top | bench_files | bench_inc | plusargs
+# Usage: design.py files | inc | bench_top | bench_files | bench_inc | plusargs [DESIGN]
 
 import json
 import sys
@@ -16,10 +16,10 @@ FIELDS = {
     "plusargs":    lambda design: design["bench"]["plusargs"],
 }
 
-if len(sys.argv) != 2 or sys.argv[1] not in FIELDS:
-    sys.exit("usage: design.py " + " | ".join(FIELDS))
+if len(sys.argv) not in (2, 3) or sys.argv[1] not in FIELDS:
+    sys.exit("usage: design.py " + " | ".join(FIELDS) + " [DESIGN]")
 
-with open("design.json") as handle:
+with open(sys.argv[2] if len(sys.argv) == 3 else "design.json") as handle:
     values = FIELDS[sys.argv[1]](json.load(handle))
 
 # Plusargs may hold spaces, so they come one run a line
