@@ -242,14 +242,14 @@ or in a run record.
      - Lane 1's permutation engine holds the FUSC mapping, which the gather schedule never uses because FUSC rows run on lane 0 alone; the mutant report shows it
      - Left as frozen at RTL freeze; removing it is a candidate for the next RTL change, with a full rebuild and sign-off
    * - W-7
-     - The specification does not say when a frame starts waiting for its FCH, so a map message begun before a frame start and ended after it is undefined
-     - The bench ends every such message before the frame start
+     - A map message that is open when a frame starts is dropped whole, and any message that begins from the second edge after the frame start is taken as the FCH, a late reply to the frame before included
+     - Stated in specification section 4.1 and checked in the aborts run; stays a weakness of A and B
    * - W-8
-     - After an AXI reset the frame stops after the current slot, which the ports cannot bound; the specification does not fix when a frame ends against its final beat, nor whether column data survives a core reset
-     - The bench checks the order and the slot boundary of the beats after an AXI reset, accepts either FRAMES or ABORT_AXI within 10 cycles of a frame's final beat, and leaves the row-0 LLRs of the frame after a core reset unchecked
+     - An AXI reset stops the frame after the slots already started, and the frame counts in FRAMES only if its last gather step ended before the core saw the reset. A reset seen from 35 to 12 edges before the last beat of a frame whose last slot has 24 steps, with ``llr_ready`` high, aborts a frame whose every beat, ``llr_last`` included, is delivered
+     - Stated in specification section 10.2. The resets run predicts the beats and counters of every point from the model, with the points on both sides of each edge; stays a weakness of A and B
    * - W-9
-     - An AXI reset during the FCH or DL-MAP pass is not tried by the bench
-     - Open
+     - An AXI reset while the frame waits for its FCH or DL-MAP
+     - The aborts run resets the AXI domain ahead of each FCH byte and of DL-MAP bytes 0, 1, 5 and 18 and the four CRC-32 bytes; each frame is aborted as specification section 9 states
    * - W-10
      - Only one point of the core-reset sweep (12 cycles before the frame's final beat) exposes a gather trail that keeps its contents through a reset
      - The sweep calibrates its points on two whole frames and fails if a point lands elsewhere, so an RTL timing change shows rather than hides it

@@ -75,9 +75,11 @@ when no frame is in progress.
    ================  =====  ======  ==================================================
 
 The first message of a frame is taken as the FCH and the second as the DL-MAP.
-A message is taken only while the frame waits for it. Any other message,
-including a late one after an abort, is accepted and dropped up to its last
-byte. The parser may hold ``map_ready`` low for a few cycles while it writes
+A message is taken only while the frame waits for it, and a frame waits for its
+FCH from the second edge after its frame-start beat is taken (section 4.1 of
+the specification). Any other message, including a late one after an abort
+that begins before the next frame waits for its FCH, is accepted and dropped up
+to its last byte. The parser may hold ``map_ready`` low for a few cycles while it writes
 the burst table.
 
 1.4 LLR beats (core clock)
@@ -177,12 +179,18 @@ below.
                                                     starts
    Frame start while the frame gathers stored rows  ``eq_ready`` low until the frame ends
    or waits for a message
-   Core reset alone                                 Frame ended, not counted; AXI registers kept;
-                                                    core status reads zero until the core is out
-                                                    of reset
+   Map message open when a frame starts             Dropped up to its last byte; the next
+                                                    message is the FCH
+   Core reset alone                                 Frame ended, not counted; AXI registers and
+                                                    column contents kept; core status reads zero
+                                                    until the core is out of reset
    AXI reset alone                                  AXI registers cleared; frame in progress
-                                                    aborted with cause AXI_RESET; no frame starts
-                                                    until enable is set again
-   First cycle after a reset ends                   Every port may transfer in the first cycle in
-                                                    which its ready is high
+                                                    aborted with cause AXI_RESET, or counted in
+                                                    FRAMES if its last gather step has ended
+                                                    (section 10.2 of the specification); no
+                                                    frame starts until enable is set again
+   First cycle after a reset ends                   A transfer offered then waits; the domain's
+                                                    ports can first take one at the fourth edge
+                                                    of its clock after the reset input rises,
+                                                    and the other domain's ports at once
    ===============================================  ==============================================

@@ -153,6 +153,14 @@ the core when the frame starts and stay fixed for the frame. Beats of a frame
 that was not taken, and beats after a frame has ended, are accepted and dropped
 until the next ``eq_frame_start``.
 
+A taken frame waits for its FCH from the second rising edge of ``clk`` after
+the edge that takes its frame-start beat. The first message whose first byte is
+taken at that edge or later is the FCH, even before symbols 1 and 2 are full. A
+message whose first byte was taken earlier is accepted and dropped up to its
+last byte. This includes a message that began before the frame start and ends
+after it, and the FCH is then the next message. Note that a late reply to an
+earlier frame that begins from the second edge on is taken as the FCH.
+
 4.2 Three passes
 ----------------
 
@@ -511,7 +519,10 @@ then arrives on ``map_`` is accepted and dropped.
    =======  ===========  ==========================================================
 
 A data row that is being gathered when an abort arrives stops after the current
-slot. Beats already in the pipeline are delivered.
+slot. Beats already in the pipeline are delivered. An abort while the frame
+waits for its FCH or DL-MAP drops the rest of that message, and no beat of a
+later pass is delivered. The edges that decide an abort by AXI reset are given
+in section 10.2.
 
 10. Clocks, resets and modes
 ============================
@@ -538,16 +549,71 @@ core's status, on timed paths.
 
 ``rst_n`` resets the core domain and ``s_axi_aresetn`` the AXI domain. Each is
 active low, asserted asynchronously and released through ``reset_sync``. Each
-domain sees the other's reset through a second ``reset_sync``.
+domain sees the other's reset through a second ``reset_sync``. A domain leaves
+reset at the second rising edge of its clock after its reset input rises. Its
+ports can first take a transfer at the fourth edge, and a transfer offered
+earlier waits with its ready low.
 
-* A core reset ends any frame, clears the column ring, the parser, the counters
-  and the pipeline, and holds ``eq_ready`` and ``map_ready`` low. ``llr_valid``
-  is low. The AXI registers keep their values, and core status reads as zero
-  while the core is in reset.
-* An AXI reset clears every AXI register, so the enable bit falls. The core sees
-  it and aborts the frame in progress with cause AXI_RESET. No frame starts
-  until software sets the enable bit again. The AXI ready signals are low while
-  the AXI domain is in reset.
+A core reset ends any frame without counting it. It holds ``eq_ready``,
+``map_ready`` and ``llr_valid`` low, and every beat not yet transferred is
+lost. Core status reads as zero while the core is in reset. An AXI reset clears
+every AXI register, so the enable bit falls, and drops a B or R response that
+has not been taken. The core aborts the frame in progress with cause AXI_RESET,
+and no frame starts until software sets the enable bit again.
+
+The table gives what each reset alone leaves in place.
+
+.. table:: State kept by a reset of one domain
+
+   ===================================  =============================  =============================
+   State                                Core reset alone               AXI reset alone
+   ===================================  =============================  =============================
+   CONTROL, CELL and PROFILE registers  Kept                           Cleared
+   FRAMES and abort counters            Cleared                        Kept
+   STATUS                               Reads zero until the core is   Kept
+                                        out of reset
+   Frame in progress                    Ended, not counted             Aborted with cause AXI_RESET,
+                                                                       as given below
+   Column ring                          Every column free              Every column freed by the
+                                                                       abort
+   Column contents                      Kept                           Kept
+   Parser and open message              Cleared; later bytes start a   Kept; the open message is
+                                        new message                    dropped up to its last byte
+   Burst table contents                 Kept, unused until a DL-MAP    Kept
+                                        writes it again
+   Gather pipeline and skid buffer      Cleared                        Drained as in section 9
+   ===================================  =============================  =============================
+
+A frame after a core reset reads, in every bin that the equalizer does not send
+again, what the column held before the reset.
+
+The core sees an AXI reset at the first rising edge of ``clk`` after
+``s_axi_aresetn`` falls. No slot starts at or after that edge. A slot whose
+first gather step was issued at an earlier edge is gathered whole and its beats
+are delivered. The frame is counted in FRAMES if the last gather step of its
+last slot ended at an earlier edge, and as an AXI_RESET abort otherwise.
+
+With ``llr_ready`` high and the skid buffer empty, a slot's last beat is
+transferred at the 12th edge after the edge that ends its last gather step. A
+slot of ``S`` steps (24, or 48 in FUSC) ends its last step ``S`` edges after it
+issues its first. Let the frame's last beat be transferred at edge ``T`` when no
+reset comes. The outcome then depends on the edge at which the core sees the
+reset, as listed below.
+
+.. table:: AXI reset against the last beat of a frame
+
+   ===============================  ===============================  ==========
+   Edge the reset is seen           Beats delivered                  Counted in
+   ===============================  ===============================  ==========
+   ``T - 11`` or later              Every beat                       FRAMES
+   ``T - 11 - S`` to ``T - 12``     Every beat, ``llr_last``         ABORT_AXI
+                                    included
+   Before ``T - 11 - S``            Up to the last slot that was     ABORT_AXI
+                                    started, by the rule above
+   ===============================  ===============================  ==========
+
+Backpressure stops the gather, so these edges move later by the cycles in which
+the gather stands still.
 
 10.3 Modes
 ----------
