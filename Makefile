@@ -300,9 +300,10 @@ revc-source: $(DESIGN_C)
 
 RTL_FILES_C = $(shell python3 scripts/design.py files $(DESIGN_C))
 
-# The patched RTL's netlist, which the ECO's netlist is proved equal to
-$(STAMPS_C)/synth: $(STAMPS_C)/source FORCE
-	@$(STAMP) $@ $< $(SDC_FUNC) $(SYNTH_INPUTS)
+# The patched RTL's netlist, which the ECO's netlist is proved equal to. Its
+# stamp reads the copy's RTL alone, so that a bench change leaves it.
+$(STAMPS_C)/synth: $(DESIGN_C) FORCE
+	@$(STAMP) $@ $(RTL_FILES_C) $(SDC_FUNC) $(SYNTH_INPUTS)
 
 $(BUILD_C)/synth/pbex.v: private override BUILD = $(BUILD_C)
 $(BUILD_C)/synth/pbex.v: $(STAMPS_C)/synth | $(DESIGN_C)

@@ -21,7 +21,17 @@ the decoder also parses, so it can pair each beat with its burst.
 The decoder must return the FCH within 25,344 cycles (two symbol times) of the
 end of symbol 2, and the DL-MAP within 25,344 cycles of the later of the FCH
 reply and the end of the last DL-MAP symbol. A later reply aborts the frame with
-cause TIMEOUT and is dropped. The decoder's HARQ budget may count on at most
+cause TIMEOUT and is dropped.
+
+Revision C checks the whole map once the CRC-32 is good and before the first
+data beat, and the data pass starts that much later. The check builds every
+data row's owner table once, at ``N + 7`` cycles a row for ``N`` rectangles, so
+it takes ``W = R (N + 7)`` cycles for ``R`` rows from row ``Rm`` to the last.
+The decoder must therefore return the DL-MAP's last byte within ``25,344 - W``
+cycles for the ring to keep pace. With 64 rectangles over 28 FUSC rows ``W`` is
+1,988 cycles and the allowance 23,356 cycles. A map that comes later but within
+25,344 cycles is still extracted, and the equalizer may then be stalled while
+the ring is full. The TIMEOUT bound is the same in all revisions. The decoder's HARQ budget may count on at most
 8 cycles from the last gather address of a beat to the beat, without
 backpressure.
 
@@ -92,7 +102,7 @@ in full.
 ---------
 
 The block is delivered as the files below, made for each revision by
-``make views`` and ``make revb-views``. The timing and IR figures of each
+``make views``, ``make revb-views`` and ``make revc-views``. The timing and IR figures of each
 revision are in ``timing-summary.txt`` and ``ir-summary.txt`` of its run folder.
 
 .. table:: Hand-off views
@@ -126,11 +136,11 @@ it must be read with the netlist ``pbex.v``.
 5.2 Outline and pins
 --------------------
 
-The die is 2,447.04 by 1,538.46 um, the same for both revisions. Its 364 signal
+The die is 2,447.04 by 1,538.46 um, the same for all revisions. Its 364 signal
 pins stand on three edges, on Metal2 along the north edge and on Metal3 along
 the east and west edges, two tracks apart. ``pbex.pins.txt`` lists them by
-edge in order with their positions, and revision B keeps revision A's pins and
-order exactly.
+edge in order with their positions, and revisions B and C keep revision A's
+pins and order exactly.
 
 .. table:: Pin edges
 
@@ -169,22 +179,27 @@ mode both must be held low.
 
 .. table:: Scan chains
 
-   =======  ==========  ==========
-   Chain    Domain      Flops
-   =======  ==========  ==========
-   0        core        738
-   1 to 2   core        737
-   3        core        738
-   4 to 6   core        737
-   7        AXI         57
-   =======  ==========  ==========
+   =======  ==========  ======================  ==============
+   Chain    Domain      Flops, revisions A, B   Revision C
+   =======  ==========  ======================  ==============
+   0        core        738                     738
+   1        core        737                     738
+   2        core        737                     737
+   3        core        738                     738
+   4 to 6   core        737                     737
+   7        AXI         57                      57
+   =======  ==========  ======================  ==============
+
+Revision C's added register, ``u_slot_sequencer.map_checked``, stands in
+chain 1 right after ``u_slot_sequencer.plan_state[0]``. Test patterns of
+revisions A and B must be regenerated for revision C.
 
 Memory test is not part of this block. Each SRAM's BIST port is tied inactive,
 its ``A_DLY`` pin is tied high as the macro's datasheet asks, and its byte
 masks are tied to all ones.
 
-7. Revisions A and B
-====================
+7. Revisions A, B and C
+=======================
 
 Revision B is a timing ECO on revision A's routed database. It holds revision
 A's RTL, netlist logic, clock-tree topology, macros, pins, pin order and
@@ -193,3 +208,28 @@ Revision B tightens the hold uncertainty from 40 to 60 ps and the maximum
 transition from 1.5 to 1.0 ns. To meet them it adds hold buffers and resizes
 and moves a few cells (1.15% of the instances), so its timing views and
 its SPEF differ from revision A's and must not be mixed with them.
+
+Revision C is a functional ECO on revision B's routed database. It adds the
+map check: a DL-MAP whose rectangles share a slot, or that puts a rectangle on
+an FCH slot of row 0, is aborted with cause FORMAT before any data beat, where
+revisions A and B gather it with the later rectangle winning. A map that passes
+gives exactly revision B's beats, later by the check's time (section 1). No
+register, field or abort code is added, so software is the same. Revision C
+keeps revision B's cells, clock tree, macros, pins, pin order and outline, and
+adds 309 cells (0.73% of the instances) with one scan register, so its netlist,
+timing views, SPEF and scan patterns are its own.
+
+.. table:: Differences between the revisions
+
+   ==========================  ================  ================  =======================
+   Item                        A                 B                 C
+   ==========================  ================  ================  =======================
+   Hold uncertainty            40 ps             60 ps             60 ps
+   Maximum transition          1.5 ns            1.0 ns            1.0 ns
+   Overlapping rectangles      later one wins    later one wins    FORMAT abort
+   Rectangle on an FCH slot    gathered as data  gathered as data  FORMAT abort
+   DL-MAP allowance            25,344 cycles     25,344 cycles     25,344 - W cycles
+   Registers                   5,218 scan flops  5,218             5,219
+   Chain 1 length              737               737               738
+   ==========================  ================  ================  =======================
+

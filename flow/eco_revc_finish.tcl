@@ -62,6 +62,8 @@ if {[dict get $counts share] > $revc_edit_budget || $hold_share > $revc_hold_are
 # DEF, netlist and constraints
 # ============================================================================
 
+# Written ahead of extraction, which drops the router's patches
+save_checkpoint
 write_def $final_dir/pbex.def
 write_verilog -remove_cells $fill_cells $final_dir/pbex.v
 file copy -force $build/scan_chains.txt $final_dir/scan_chains.txt
