@@ -290,7 +290,7 @@ $(shell mkdir -p $(BUILD_C)/logs $(STAMPS_C))
         revc-sim ci-signoff-revc
 
 $(STAMPS_C)/source: FORCE
-	@$(STAMP) $@ $(PATCH_C) scripts/apply_eco.py $(RTL_FILES) $(BENCH_FILES) design.json doc/specification.rst \
+	@$(STAMP) $@ $(PATCH_C) scripts/apply_eco.py $(RTL_FILES) $(BENCH_FILES) design.json doc/specification.rst doc/interface.rst \
 	  $(wildcard tests/cases/*)
 
 $(DESIGN_C): $(STAMPS_C)/source
@@ -319,19 +319,26 @@ $(BUILD_C)/eco/revc_logic.v: $(STAMPS_C)/logic
 	@mkdir -p $(@D)
 	$(RUN_ECO_SYNTH) revc_logic $(LOGIC_C) $@ 2>&1 | tee $(BUILD_C)/logs/eco_logic.log; exit $${PIPESTATUS[0]}
 
-# Three passes: the logic with functional repair, hold in shift mode, then
-# budgets and outputs. One stamp covers them, the picture and the GDS.
+# Three passes, each with its database: the logic with functional repair,
+# hold in shift mode, then budgets and outputs. One stamp covers them, the
+# picture and the GDS.
 $(STAMPS_C)/revc: $(STAMPS_B)/revb $(STAMPS_C)/logic FORCE
 	@$(STAMP) $@ $(STAMPS_B)/revb $(STAMPS_C)/logic $(ECO_C) flow/common.tcl tools/pnr_hooks.tcl scripts/layout_image.tcl \
 	  scripts/def_to_gds.py $(FLOW_COMMON) $(SDC_SHIFT)
 
+$(BUILD_C)/5_eco_func.odb: private override BUILD = $(BUILD_C)
+$(BUILD_C)/5_eco_func.odb: $(STAMPS_C)/revc | $(FINAL_DB_B) $(BUILD_C)/eco/revc_logic.v
+	IN_DB=$(FINAL_DB_B) OUT_DB=$@ ECO_LOGIC=$(BUILD_C)/eco/revc_logic.v SCAN_ORDER=$(SCAN_ORDER_A) \
+	  $(RUN_PNR) flow/eco_revc.tcl
+
+$(BUILD_C)/5_eco_shift.odb: private override BUILD = $(BUILD_C)
+$(BUILD_C)/5_eco_shift.odb: $(BUILD_C)/5_eco_func.odb
+	IN_DB=$< OUT_DB=$@ $(RUN_PNR) flow/eco_revc_shift.tcl
+
 $(FINAL_DB_C): private override BUILD = $(BUILD_C)
-$(FINAL_DB_C): $(STAMPS_C)/revc | $(FINAL_DB_B) $(BUILD_C)/eco/revc_logic.v
+$(FINAL_DB_C): $(BUILD_C)/5_eco_shift.odb
 	@mkdir -p $(@D)
-	IN_DB=$(FINAL_DB_B) OUT_DB=$(BUILD_C)/5_eco_func.odb ECO_LOGIC=$(BUILD_C)/eco/revc_logic.v \
-	  SCAN_ORDER=$(SCAN_ORDER_A) $(RUN_PNR) flow/eco_revc.tcl
-	IN_DB=$(BUILD_C)/5_eco_func.odb OUT_DB=$(BUILD_C)/5_eco_shift.odb $(RUN_PNR) flow/eco_revc_shift.tcl
-	IN_DB=$(BUILD_C)/5_eco_shift.odb OUT_DB=$@ $(RUN_PNR) flow/eco_revc_finish.tcl
+	IN_DB=$< OUT_DB=$@ $(RUN_PNR) flow/eco_revc_finish.tcl
 	DEF=$(BUILD_C)/final/pbex.def IMAGE=$(BUILD_C)/final/pbex.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash scripts/layout_image.tcl
 

@@ -225,10 +225,10 @@ or in a run record.
      - Handling
    * - W-1
      - A data rectangle of row 0 may cover FCH subchannels above ``Xm``; the checks do not compare rectangles with the FCH slots
-     - Stated in specification section 8.3; the slots are gathered as data
+     - Stated in specification section 8.3; the slots are gathered as data. Revision C aborts such a map (RC-3); stays a weakness of A and B
    * - W-2
      - A later rectangle that takes an earlier burst's last slot leaves that burst without ``llr_last``
-     - Stated in specification section 8.3
+     - Stated in specification section 8.3. Revision C aborts such a map (RC-1); stays a weakness of A and B
    * - W-3
      - A row that reaches beyond symbol 255 never becomes complete
      - Frames end well before symbol 255; such a frame waits until the next frame start cuts it
@@ -243,10 +243,10 @@ or in a run record.
      - Left as frozen at RTL freeze; removing it is a candidate for the next RTL change, with a full rebuild and sign-off
    * - W-7
      - A map message that is open when a frame starts is dropped whole, and any message that begins from the second edge after the frame start is taken as the FCH, a late reply to the frame before included
-     - Stated in specification section 4.1 and checked in the aborts run; stays a weakness of A and B
+     - Stated in specification section 4.1 and checked in the aborts run; changed in revision C (section 6), stays a weakness of A and B
    * - W-8
      - An AXI reset stops the frame after the slots already started, and the frame counts in FRAMES only if its last gather step ended before the core saw the reset. A reset seen from 35 to 12 edges before the last beat of a frame whose last slot has 24 steps, with ``llr_ready`` high, aborts a frame whose every beat, ``llr_last`` included, is delivered
-     - Stated in specification section 10.2. The resets run predicts the beats and counters of every point from the model, with the points on both sides of each edge; stays a weakness of A and B
+     - Stated in specification section 10.2. The resets run predicts the beats and counters of every point from the model, with the points on both sides of each edge; changed in revision C (section 6), stays a weakness of A and B
    * - W-9
      - An AXI reset while the frame waits for its FCH or DL-MAP
      - The aborts run resets the AXI domain ahead of each FCH byte and of DL-MAP bytes 0, 1, 5 and 18 and the four CRC-32 bytes; each frame is aborted as specification section 9 states
@@ -258,4 +258,63 @@ or in a run record.
      - Detailed routing ends with no violation; described in implementation section 3.2
    * - W-12
      - Revision B's worst hold with its 60 ps of uncertainty is 19 ps, in shift mode from ``scan_in[7]`` to the first flop of the AXI chain; the flow repairs hold in the functional mode alone, so shift-mode port paths keep what placement gives them
-     - Met at sign-off; a shift-mode hold round in the revision B stage is the remedy if the margin must grow
+     - Met at sign-off. Revision C's stage repairs hold in shift mode as well
+
+6. Review of revision C
+=======================
+
+The plan's section on revision C was reviewed as written, by reviewers who had
+the requirements, the plan and the released specification. The plan was then
+changed as below. The status is that of run 20261221-revc and of the sign-off
+run recorded from it.
+
+.. list-table:: Review of revision C
+   :header-rows: 1
+   :widths: 6 7 30 27 20 10
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - RC-1
+     - Serious
+     - Segment 0, ``Rm`` = 0, ``Xm`` = 13; rectangle 0 on subchannels 14 to 29 of rows 0 and 1, rectangles 1 and 2 sharing subchannels 5 to 9 of row 2. A check run one row ahead of the gather aborts in row 1 and cuts the legal burst 0 after 17 of its 32 slots
+     - The whole map is checked after the CRC-32 and before the first data beat, at ``N + 7`` cycles a row, taken from the decoder's DL-MAP allowance
+     - Revision C bench, ``test=format``: clashes in row ``Rm``, a middle row and the last row, no data beat, each followed by a legal map delivered exactly; the largest map checked against ``W = R (N + 7)``
+     - Passed
+   * - RC-2
+     - Serious
+     - A case judged by revision C's specification in the released bench fails revisions A and B for good, so sign-off of the released levels could never pass again
+     - Revision C's tests stand only in its patch; the released bench gains only cases that the released specification decides, and the released specification states what A and B do where it was silent
+     - ``make signoff``: ``pbex`` and ``pbex_revb`` with the released bench and ``pbex_revc`` with the patched one, in one run
+     - Passed
+   * - RC-3
+     - Minor
+     - The comparison with the DL-MAP's own slots can never fire, since the parser already rejects a rectangle that could reach them, and its mutants would survive
+     - Only the FCH slots of row 0 are compared
+     - Revision C bench, ``test=format``: segment 1, FCH length 8 (``Xm`` = 7), a rectangle at subchannel 8 of row 0 over FCH subchannels 10 and 11
+     - Passed
+
+The released bench and specification work found two behaviours of revisions A
+and B that the modem cannot use (W-7 and W-8). Revision C changes both, as
+below. They stay weaknesses of A and B.
+
+.. list-table:: Behaviours changed in revision C
+   :header-rows: 1
+   :widths: 6 44 30 20
+
+   * - Item
+     - Case
+     - Change in revision C
+     - Covered by
+   * - W-7
+     - A late reply to the frame before, for example its DL-MAP after a TIMEOUT abort, that begins from the second edge after a frame start is taken as the new frame's FCH, and the new frame is lost too
+     - A frame waits for its FCH once its FCH row is taken for gathering
+     - Revision C bench, ``test=aborts``
+   * - W-8
+     - An AXI reset seen once the frame's last slot has started counts the frame as an AXI_RESET abort, although every beat and ``llr_last`` are delivered
+     - The frame ends and counts in FRAMES
+     - Revision C bench, ``test=resets``
+

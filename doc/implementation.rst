@@ -241,8 +241,9 @@ outline, and its goal bounds the share of added, resized and moved cells at 3%.
 7. Revision C
 =============
 
-Revision C adds the map check of the specification's revision C section. It is
-a functional ECO on revision B's routed database, under its own sign-off
+Revision C adds the map check of the specification's revision C section, and
+changes when a frame waits for its FCH and how an AXI reset in a frame's last
+slot counts. It is a functional ECO on revision B's routed database, under its own sign-off
 configuration, ``signoff/pbex_revc.toml``, with revision B's limits. The RTL,
 model, bench and specification changes are the patch ``eco/revc.patch``, which
 make applies to a copy in ``build/pbex_revc/source``. The frozen files stay as
@@ -264,12 +265,17 @@ code. That form needs the row advance, the zone switch and the end-of-frame
 compare a second time in gates, while the flag reuses them, so the flag was
 chosen. It is one register, which joins a scan chain.
 
+A frame takes its FCH reply only once the planner waits for the FCH and the
+FCH row has left it for the walker. An AXI reset no longer aborts a frame whose
+last slot is being gathered. The walker still stops at that slot's end, and
+only the abort flag and its count change.
+
 The change is written for the ECO as logic on revision B's registers
 (``eco/revc_logic.v``). Each changed register's next state is a function of its
-present next state in revision B and of register outputs. Synthesis gives 278
-cells. Most of them compute the claimed subchannel range again from the claim
-registers, since revision B's netlist has no net that holds it. Synthesis
-merged that compare into the owner tables' enables.
+present next state in revision B and of register and port values. Synthesis
+gives 331 cells. Most of them compute the claimed subchannel range again from
+the claim registers, since revision B's netlist has no net that holds it.
+Synthesis merged that compare into the owner tables' enables.
 
 .. table:: Registers whose next state changes
 
@@ -280,8 +286,10 @@ merged that compare into the owner tables' enables.
    ``plan_zone``, ``plan_age``                 checked row
    ``next_loaded``                             No row handed on while checking
    ``next_mask`` bits of the three FCH groups  FCH subchannels at the start of row 0
-   ``aborting``, ``frame_abort``,              Abort on a clash, counted as FORMAT
-   ``abort_counted``, ``abort_counted_cause``
+   ``aborting``, ``frame_abort``,              Abort on a clash, counted as FORMAT, and
+   ``abort_counted``, ``abort_counted_cause``  no abort by an AXI reset in the last slot
+   ``message_role``, ``byte_valid``,           A message that starts before the FCH row
+   ``fch_taken`` of the parser                 is taken is dropped
    ``map_checked`` (new)                       Set after the last checked row
    ==========================================  =========================================
 
@@ -307,11 +315,11 @@ The stage runs in three passes on revision B's database.
 7.3 Edit budget
 ---------------
 
-The logic and its register are 279 cells, 0.67% of revision B's 41,892 placed
-cells. The logic adds loads to 69 register outputs, and in the sequencer's
-dense region about one net in three was expected to need a buffer for slew or
-fanout, with a few hold buffers in shift mode. An allowance of 140 cells
-(0.33%) covers that, so the goal on added, resized and moved cells is 1.0%.
-Run 20261221-revc added 309 cells (0.73%): the 279, 28 buffers for slew and
-fanout and 2 hold buffers on shift paths. No cell of revision B was resized,
-moved or removed.
+The logic and its register are 332 cells, 0.79% of revision B's 41,892 placed
+cells. The logic adds 270 loads to 161 register outputs and three ports, many
+of them outputs that already drive several gates of the sequencer. One in five
+of these nets was expected to need a buffer for slew or fanout (32 cells), and
+shift-mode hold a few more, which gives about 0.87%. The goal on added, resized
+and moved cells is 1.0%, which leaves 56 cells in hand. Run 20261221-revc
+added 367 cells (0.87%): the 332, 34 buffers for slew and fanout and one hold
+buffer on a shift path. No cell of revision B was resized, moved or removed.

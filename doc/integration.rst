@@ -28,8 +28,8 @@ data beat, and the data pass starts that much later. The check builds every
 data row's owner table once, at ``N + 7`` cycles a row for ``N`` rectangles, so
 it takes ``W = R (N + 7)`` cycles for ``R`` rows from row ``Rm`` to the last.
 The decoder must therefore return the DL-MAP's last byte within ``25,344 - W``
-cycles for the ring to keep pace. With 64 rectangles over 28 FUSC rows ``W`` is
-1,988 cycles and the allowance 23,356 cycles. A map that comes later but within
+cycles for the ring to keep pace. With 64 rectangles over row ``Rm`` and 28
+FUSC rows (``R`` = 29), ``W`` is 2,059 cycles and the allowance 23,285 cycles. A map that comes later but within
 25,344 cycles is still extracted, and the equalizer may then be stalled while
 the ring is full. The TIMEOUT bound is the same in all revisions. The decoder's HARQ budget may count on at most
 8 cycles from the last gather address of a beat to the beat, without
@@ -213,11 +213,14 @@ Revision C is a functional ECO on revision B's routed database. It adds the
 map check: a DL-MAP whose rectangles share a slot, or that puts a rectangle on
 an FCH slot of row 0, is aborted with cause FORMAT before any data beat, where
 revisions A and B gather it with the later rectangle winning. A map that passes
-gives exactly revision B's beats, later by the check's time (section 1). No
-register, field or abort code is added, so software is the same. Revision C
-keeps revision B's cells, clock tree, macros, pins, pin order and outline, and
-adds 309 cells (0.73% of the instances) with one scan register, so its netlist,
-timing views, SPEF and scan patterns are its own.
+gives exactly revision B's beats, later by the check's time (section 1). A
+frame takes its FCH reply only once its FCH row is being gathered, so a late
+reply to the frame before is dropped. An AXI reset seen in a frame's last slot
+lets the frame end and count in FRAMES. No register, field or abort code is
+added, so software is the same. Revision C keeps revision B's cells, clock
+tree, macros, pins, pin order and outline, and adds 367 cells (0.87% of the
+instances) with one scan register, so its netlist, timing views, SPEF and scan
+patterns are its own.
 
 .. table:: Differences between the revisions
 
@@ -228,6 +231,9 @@ timing views, SPEF and scan patterns are its own.
    Maximum transition          1.5 ns            1.0 ns            1.0 ns
    Overlapping rectangles      later one wins    later one wins    FORMAT abort
    Rectangle on an FCH slot    gathered as data  gathered as data  FORMAT abort
+   FCH reply taken from        2nd edge after    2nd edge after    FCH row taken for
+                               frame start       frame start       gathering
+   AXI reset in last slot      ABORT_AXI         ABORT_AXI         counted in FRAMES
    DL-MAP allowance            25,344 cycles     25,344 cycles     25,344 - W cycles
    Registers                   5,218 scan flops  5,218             5,219
    Chain 1 length              737               737               738

@@ -20,6 +20,26 @@ module revc_logic (
   input  wire        frame_started,
   input  wire [6:0]  burst_count,
 
+  // Walker, abort sources and parser
+  input  wire        slot_active,
+  input  wire [47:0] remaining,
+  input  wire        current_closes,
+  input  wire        axi_up_sync,
+  input  wire        axi_reset_port,
+  input  wire        scan_mode,
+  input  wire        parse_abort,
+  input  wire [2:0]  parse_abort_cause,
+  input  wire        deadline_reached,
+  input  wire        fch_seen,
+  input  wire        map_seen,
+  input  wire        fch_done,
+  input  wire        map_done,
+  input  wire        map_valid,
+  input  wire        parser_ready,
+  input  wire        message_open,
+  input  wire        fch_taken,
+  input  wire        frame_closed,
+
   // Claims of the row being built
   input  wire        claim_hit,
   input  wire        claim_done,
@@ -38,6 +58,9 @@ module revc_logic (
   input  wire        frame_abort_d,
   input  wire        abort_counted_d,
   input  wire [2:0]  abort_counted_cause_d,
+  input  wire [1:0]  message_role_d,
+  input  wire        byte_valid_d,
+  input  wire        fch_taken_d,
 
   // Next states of revision C
   output wire        map_checked_eco,
@@ -50,9 +73,13 @@ module revc_logic (
   output wire        aborting_eco,
   output wire        frame_abort_eco,
   output wire        abort_counted_eco,
-  output wire [2:0]  abort_counted_cause_eco
+  output wire [2:0]  abort_counted_cause_eco,
+  output wire [1:0]  message_role_eco,
+  output wire        byte_valid_eco,
+  output wire        fch_taken_eco
 );
 
+  localparam [2:0] PLAN_WAIT_FCH = 3'd2;
   localparam [2:0] PLAN_DATA  = 3'd5;
   localparam [2:0] PLAN_BUILD = 3'd6;
 
@@ -88,10 +115,28 @@ module revc_logic (
   assign plan_age_eco    = check_done ? 2'd0 : plan_age_d;
   assign fch_mask_eco    = row_loaded ? fch_mask : fch_mask_d;
 
+  // An AXI reset in the frame's last slot aborts nothing. No frame start can
+  // cut a frame in its last slot, so parse and timeout are the other causes.
+  wire axi_up      = scan_mode ? axi_reset_port : axi_up_sync;
+  wire last_axi    = running && !axi_up && slot_active && !(|remaining) && current_closes;
+  wire parse_hit   = running && parse_abort;
+  wire timeout_hit = running && deadline_reached
+                     && ((!fch_seen && !fch_done) || (fch_seen && !map_seen && !map_done));
+  wire [2:0] last_cause = parse_hit ? parse_abort_cause : timeout_hit ? 3'd5 : 3'd7;
+
   // Abort on a clash, counted as FORMAT
-  assign aborting_eco            = aborting_d || check_hit;
-  assign frame_abort_eco         = frame_abort_d || check_hit;
-  assign abort_counted_eco       = abort_counted_d || check_hit;
-  assign abort_counted_cause_eco = check_hit ? 3'd2 : abort_counted_cause_d;
+  assign aborting_eco            = check_hit || (last_axi ? parse_hit || timeout_hit : aborting_d);
+  assign frame_abort_eco         = check_hit || (last_axi ? timeout_hit && !parse_hit : frame_abort_d);
+  assign abort_counted_eco       = check_hit || (last_axi ? parse_hit || timeout_hit : abort_counted_d);
+  assign abort_counted_cause_eco = check_hit ? 3'd2 : last_axi ? last_cause : abort_counted_cause_d;
+
+  // A message that starts before the FCH row is taken is dropped
+  wire fch_early = running && !fch_seen && !(plan_state == PLAN_WAIT_FCH && !next_loaded)
+                   && !fch_taken && !frame_closed;
+  wire early_take = map_valid && parser_ready && !message_open && fch_early;
+
+  assign message_role_eco = early_take ? 2'd0 : message_role_d;
+  assign byte_valid_eco   = byte_valid_d && !early_take;
+  assign fch_taken_eco    = fch_taken_d && !(early_take && !frame_started);
 
 endmodule

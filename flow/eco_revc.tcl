@@ -121,6 +121,26 @@ foreach {port register bits} $revc_logic_inputs {
   }
 }
 
+proc port_net {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set buffer [[lindex $loads 0] getInst]
+    if {[string match sg13g2_buf* [[$buffer getMaster] getName]]} {
+      set net [[$buffer findITerm X] getNet]
+    }
+  }
+  return $net
+}
+
+foreach {port name} $revc_logic_ports {
+  dict set port_nets $port [port_net $name]
+}
+
 # Each listed register's D pin moves to the logic's output, and its former
 # net becomes the logic's input
 foreach {port register bits} $revc_logic_pairs {

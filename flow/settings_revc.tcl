@@ -36,6 +36,28 @@ set revc_logic_inputs {
   claim_final    u_slot_sequencer.claim_final     {0 1 2 3 4 5 6}
   next_mask      u_slot_sequencer.next_mask       {}
   map_checked    u_slot_sequencer.map_checked     {}
+  slot_active        u_slot_sequencer.slot_active        {}
+  remaining          u_slot_sequencer.remaining          {}
+  current_closes     u_slot_sequencer.current_row        {7}
+  axi_up_sync        u_axi_up_sync.stages                {1}
+  parse_abort        u_map_parser.parse_abort            {}
+  parse_abort_cause  u_map_parser.parse_abort_cause      {0 1 2}
+  deadline_reached   u_slot_sequencer.deadline_reached   {}
+  fch_seen           u_slot_sequencer.fch_seen           {}
+  map_seen           u_slot_sequencer.map_seen           {}
+  fch_done           u_map_parser.fch_done               {}
+  map_done           u_map_parser.map_done               {}
+  parser_ready       u_map_parser.ready                  {}
+  message_open       u_map_parser.message_open           {}
+  fch_taken          u_map_parser.fch_taken              {}
+  frame_closed       u_map_parser.frame_closed           {}
+}
+
+# Logic inputs from ports, after the port's input buffer where it has one
+set revc_logic_ports {
+  axi_reset_port  s_axi_aresetn
+  scan_mode       scan_mode
+  map_valid       map_valid
 }
 
 set revc_logic_pairs {
@@ -50,6 +72,9 @@ set revc_logic_pairs {
   abort_counted        u_slot_sequencer.abort_counted        {}
   abort_counted_cause  u_slot_sequencer.abort_counted_cause  {0 1 2}
   map_checked          u_slot_sequencer.map_checked          {}
+  message_role         u_map_parser.message_role             {0 1}
+  byte_valid           u_map_parser.byte_valid               {}
+  fch_taken            u_map_parser.fch_taken                {}
 }
 
 # The added register, named as synthesis of the changed RTL names it, and the

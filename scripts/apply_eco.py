@@ -10,8 +10,8 @@ import shutil
 import subprocess
 import sys
 
-# The design, its bench and cases, and the specification
-COPIED = ["rtl", "tb", "tests", "doc/specification.rst", "design.json"]
+# The design, its bench and cases, and the specification with its interface
+COPIED = ["rtl", "tb", "tests", "doc/specification.rst", "doc/interface.rst", "design.json"]
 
 if len(sys.argv) != 3:
     sys.exit("usage: apply_eco.py PATCH FOLDER")
