@@ -114,10 +114,28 @@ proc port_bits {port register bits} {
   return $names
 }
 
+# A register that resets to 1 is built from a flop that resets to 0 and holds
+# the complement, so its output reaches the logic through an inverter
+proc holds_complement {inst} {
+  return [regexp {\$_DFFE?_P[PN]1P?_$} [$inst getName]]
+}
+
+set added [list]
 set port_nets [dict create]
 foreach {port register bits} $revc_logic_inputs {
   foreach {port_bit register_bit} [port_bits $port $register $bits] {
-    dict set port_nets $port_bit [[[register $register_bit] findITerm Q] getNet]
+    set source [register $register_bit]
+    set net [[$source findITerm Q] getNet]
+    if {[holds_complement $source]} {
+      set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_1] \
+        revc_inverter_[string map {[ _ ] {}} $port_bit]]
+      set true_net [odb::dbNet_create $block revc_[string map {[ _ ] {}} $port_bit]]
+      [$inverter findITerm A] connect $net
+      [$inverter findITerm Y] connect $true_net
+      lappend added $inverter
+      set net $true_net
+    }
+    dict set port_nets $port_bit $net
   }
 }
 
@@ -145,6 +163,9 @@ foreach {port name} $revc_logic_ports {
 # net becomes the logic's input
 foreach {port register bits} $revc_logic_pairs {
   foreach {port_bit register_bit} [port_bits ${port}_eco $register $bits] {
+    if {[holds_complement [register $register_bit]]} {
+      error "register $register_bit holds its complement, and its D pin is not replaced"
+    }
     set d_pin [[register $register_bit] findITerm D]
     set old_net [$d_pin getNet]
     set new_net [odb::dbNet_create $block revc_[string map {[ _ ] {}} $port_bit]]
@@ -159,7 +180,7 @@ foreach {port register bits} $revc_logic_pairs {
   }
 }
 
-set added [list $flop]
+lappend added $flop
 foreach {match master name pins} $cells {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] revc_[string trim $name _]]
   lappend added $inst
@@ -171,7 +192,8 @@ foreach {match master name pins} $cells {
     [$inst findITerm $pin] connect [dict get $port_nets $net]
   }
 }
-puts "check logic: [expr {[llength $added] - 1}] cells, one register after $revc_scan_after"
+set logic_cells [expr {[llength $cells] / 4}]
+puts "check logic: $logic_cells cells, [expr {[llength $added] - $logic_cells - 1}] inverters, one register after $revc_scan_after"
 
 # Every port bit must be in use
 dict for {name width} $widths {
