@@ -315,11 +315,13 @@ The stage runs in three passes on revision B's database.
 7.3 Edit budget
 ---------------
 
-The logic and its register are 332 cells, 0.79% of revision B's 41,892 placed
-cells. The logic adds 270 loads to 161 register outputs and three ports, many
+The logic, its register and one inverter are 333 cells, 0.79% of revision B's
+41,892 placed cells. The inverter gives the logic the parser's
+``frame_closed``, a register that resets to 1 and is therefore built from a
+flop that holds its complement. The logic adds 270 loads to 161 register outputs and three ports, many
 of them outputs that already drive several gates of the sequencer. One in five
 of these nets was expected to need a buffer for slew or fanout (32 cells), and
 shift-mode hold a few more, which gives about 0.87%. The goal on added, resized
 and moved cells is 1.0%, which leaves 56 cells in hand. Run 20261221-revc
-added 367 cells (0.87%): the 332, 34 buffers for slew and fanout and one hold
+added 367 cells (0.87%): the 333, 33 buffers for slew and fanout and one hold
 buffer on a shift path. No cell of revision B was resized, moved or removed.
