@@ -286,7 +286,7 @@ ECO_C       := flow/eco_revc.tcl flow/eco_revc_shift.tcl flow/eco_revc_finish.tc
 
 $(shell mkdir -p $(BUILD_C)/logs $(STAMPS_C))
 
-.PHONY: revc-source revc-synth revc revc-views revc-views-readback revc-views-figures signoff-revc \
+.PHONY: revc-source revc-synth revc revc-picture revc-views revc-views-readback revc-views-figures signoff-revc \
         revc-sim ci-signoff-revc
 
 $(STAMPS_C)/source: FORCE
@@ -346,6 +346,15 @@ $(FINAL_GDS_C): $(FINAL_DB_C)
 	klayout -zz -rd in_def=$(BUILD_C)/final/pbex.def -rd out_gds=$@ -r scripts/def_to_gds.py
 
 revc: $(FINAL_GDS_C) $(BUILD_C)/synth/pbex.v
+
+# Placement picture by unit, with the cells that revision B lacks in white
+$(BUILD_C)/units.png: $(FINAL_DB_C) scripts/unit_map.py
+	python3 scripts/unit_map.py $(BUILD_C)/final/pbex.def $@ --units $(BUILD)/reports/3_1_units.txt \
+	  --lef $(KIT_LEF)/sg13g2_stdcell.lef --lef $(KIT_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	  --lef $(KIT_LEF)/RM_IHPSG13_1P_64x64_c2_bm_bist.lef --new-since $(BUILD_B)/final/pbex.def \
+	  | tee $(BUILD_C)/reports/units.txt
+
+revc-picture: $(BUILD_C)/units.png
 
 $(STAMPS_C)/views: $(STAMPS_C)/revc FORCE
 	@$(STAMP) $@ $< $(VIEW_SCRIPTS)

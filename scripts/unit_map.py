@@ -23,6 +23,7 @@ UNITS = [
     ("axi_registers",   (140, 140,  40)),
 ]
 OTHER = (120, 120, 120)
+MARKED = (255, 255, 255)
 MACRO = (70, 70, 90)
 BACKGROUND = (16, 16, 20)
 CORE = (34, 34, 40)
@@ -90,11 +91,15 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--units", required=True)
     parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--new-since", help="DEF of an earlier layout; cells that it lacks are drawn in white")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
     (x0, y0, x1, y1), placed, rows = read_def(args.def_file)
     labels = read_units(args.units)
+    earlier = None
+    if args.new_since:
+        earlier = {name for name, *rest in read_def(args.new_since)[1]}
     scale = args.width / (x1 - x0)
     width = args.width
     height = int(round((y1 - y0) * scale))
@@ -114,6 +119,7 @@ def main():
         fill(x, y, x + count * step, y + 3.78, CORE)
 
     counts = [0] * len(UNITS)
+    marked = []
     missing = set()
     for name, master, x, y, orient in placed:
         if master not in sizes:
@@ -127,16 +133,26 @@ def main():
             continue
         if master.startswith(("sg13g2_fill", "sg13g2_decap", "sg13g2_tie")):
             continue
+        if earlier is not None and name not in earlier:
+            marked.append((x, y, size_x, size_y))
+            continue
         unit = labels.get(name)
         if unit is not None:
             counts[unit] += 1
         fill(x, y, x + size_x, y + size_y, UNITS[unit][1] if unit is not None else OTHER)
+
+    # Marked cells are drawn at least three pixels wide so that single cells show
+    least = 3 / scale
+    for x, y, size_x, size_y in marked:
+        fill(x, y, x + max(size_x, least), y + max(size_y, least), MARKED)
 
     if missing:
         sys.exit("unit_map: no LEF size for " + ", ".join(sorted(missing)))
     write_png(args.image, width, height, pixels)
     for (unit, colour), count in zip(UNITS, counts):
         print(f"{unit:16s} rgb{colour}  {count:6d} cells")
+    if earlier is not None:
+        print(f"{'new':16s} rgb{MARKED}  {len(marked):6d} cells")
 
 
 if __name__ == "__main__":
