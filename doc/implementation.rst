@@ -241,9 +241,9 @@ outline, and its goal bounds the share of added, resized and moved cells at 3%.
 7. Revision C
 =============
 
-Revision C adds the map check of the specification's revision C section, and
-changes when a frame waits for its FCH and how an AXI reset in a frame's last
-slot counts. It is a functional ECO on revision B's routed database, under its own sign-off
+Revision C adds the map check of revision C's specification (section 4.5 of
+the specification as the patch leaves it), and changes when a frame waits for
+its FCH and how an AXI reset in a frame's last slot counts (its section 14). It is a functional ECO on revision B's routed database, under its own sign-off
 configuration, ``signoff/pbex_revc.toml``, with revision B's limits. The RTL,
 model, bench and specification changes are the patch ``eco/revc.patch``, which
 make applies to a copy in ``build/pbex_revc/source``. The frozen files stay as

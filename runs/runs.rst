@@ -22,10 +22,14 @@ follow the table.
    20261220-revb              8e7a291   sign-off     +0.445     0          +0.033    0           0        686,072      ``20261220-revb.rst``
    20261220-regions           a005c24    sign-off     +0.431     0          +0.039    10 (grt)    0        698,199      ``20261220-regions.rst``
    20261220-regions-revb      a005c24    sign-off     +0.431     0          +0.019    10 (grt)    0        699,965      ``20261220-regions.rst``
+   20261221-revc              f51eea0    sign-off     +0.431     0          +0.052    10 (grt)    0        703,216      ``20261221-revc.rst``
    =========================  ========  ===========  =========  =========  ========  ==========  =======  ===========  =====================================
 
 (e) is the synthesis tool's estimate of the layout. Runs 20261220-revb and
 20261220-regions-revb are revision B, judged with 60 ps of hold uncertainty.
+Run 20261221-revc is revision C, judged like revision B; its overflow is that
+of revision A's global route, which the ECO stage keeps, and the same run
+rebuilt revisions A and B equal to the regions runs.
 Overflow is that of global routing, in tracks. Runs 20261220-route and
 20261220-revb routed with no reserve, and the regions runs with 30% on Metal2
 and Metal3 and 15% above.

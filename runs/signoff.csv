@@ -28,3 +28,18 @@ pbex_revb,setup_slack_ns,0.431299
 pbex_revb,synth_cells,33110
 pbex_revb,timed_endpoints,32973
 pbex_revb,wire_length_um,3.51112e+06
+pbex_revc,bench_drain_cycles,720
+pbex_revc,cell_area_um2,703216
+pbex_revc,core_area_um2,3.67862e+06
+pbex_revc,die_area_um2,3.76467e+06
+pbex_revc,edited_cells_pct,0.868454
+pbex_revc,excepted_endpoints,52
+pbex_revc,exceptions,12
+pbex_revc,hold_slack_ns,0.052392
+pbex_revc,max_delays_ns,8.1169
+pbex_revc,period_ns,8.1169
+pbex_revc,power_mw,39.711
+pbex_revc,setup_slack_ns,0.431299
+pbex_revc,synth_cells,33128
+pbex_revc,timed_endpoints,32980
+pbex_revc,wire_length_um,3.55583e+06

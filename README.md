@@ -7,8 +7,9 @@ returns, gathers the data subcarriers of every burst in slot order through two
 lanes (PUSC, FUSC and AMC 2x3 permutations), demaps them to 6-bit max-log LLRs
 and sends them to the decoder in 144-bit beats tagged with their burst. It is
 implemented flat in IHP SG13G2 at 123.2 MHz with nine SRAM macros. Revision A is
-the base design, and revision B is a timing-ECO stepping on revision A's routed
-database.
+the base design, revision B is a timing-ECO stepping on revision A's routed
+database, and revision C is a functional ECO on revision B's routed database
+that rejects DL-MAPs whose rectangles share a slot or cover the FCH.
 
 ![Routed layout of revision A, run 20261220-regions](runs/20261220-regions/layout.png)
 
@@ -19,45 +20,48 @@ buses that run from the two channels to it.
 
 ## Targets and results
 
-The figures below come from run 20261220-regions (revision A and its
-revision B stage, both built at commit a005c24) and the whole sign-off runs
-recorded from them in `runs/signoff.csv` (`runs/20261220-regions.rst`). (o)
-marks the project's own scripts. Placed cells include 5,218 scan flops, the
-clock trees, hold and port buffers and the tie cells of the macros' unused
-pins.
+The figures below come from run 20261221-revc: one `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit f51eea0, which rebuilt
+all three revisions and recorded `runs/signoff.csv` (`runs/20261221-revc.rst`).
+Revisions A and B came out byte for byte equal to the layouts of release 1.0
+(run 20261220-regions, code of commit a005c24). (o) marks the project's own
+scripts. Placed cells include the scan flops, the clock trees, hold and port
+buffers and the tie cells of the macros' unused pins.
 
-| Target | Limit (A; B where it differs) | Revision A | Revision B | Source |
-|---|---|---|---|---|
-| Core clock, setup | 123.2 MHz (8.1169 ns), 250 ps uncertainty | WNS +0.431 ns | WNS +0.431 ns | sign-off slack |
-| AXI clock | 61.6 MHz, synchronous 2:1 | met | met | sign-off slack |
-| Hold | 40 ps; B 60 ps uncertainty, both corners | WNS +0.039 ns | WNS +0.019 ns | sign-off slack |
-| Max transition | 1.5 ns; B 1.0 ns | met | met, worst 0.785 ns | sign-off electrical |
-| Core insertion delay (o) | 2.7 ns | 2.315 ns slow, 1.006 ns fast | 2.315 ns slow, 1.006 ns fast | `make clock-tree` |
-| Core skew (o) | 0.6 ns | 0.502 ns slow, 0.266 ns fast | 0.497 ns slow, 0.268 ns fast | `make clock-tree` |
-| Port delays | eq 3.2, map 4.1, llr 4.1, AXI 7.3 ns | met | met | sign-off slack, sdc |
-| Hold-buffer area (o) | under 10% of cell area | 0.84% | 0.85% | `make hold-buffers` |
-| Utilization (o) | 53% | 53.00% | 53.04% | `make utilization` |
-| Core aspect (o) | 1.6:1 | 1.601:1 | 1.601:1 | `make utilization` |
-| Static IR drop | 3% a rail | 0.165% (1.98 mV) | 0.164% | sign-off ir |
-| ECO edits | B: at most 3% | n/a | 1.15% | sign-off frozen, goal |
-| Throughput | two PUSC columns in 720 cycles | 720 cycles | same RTL | bench `drain_cycles` |
-| Gather latency | 8 cycles | 7 cycles | same RTL | RTL assertion, every bench run |
-| Mutants | 85% caught | 26 of 30 | same bench | sign-off mutants |
-| Cells | about 31,000 placed | 41,816 placed, 33,110 synthesized | 41,892 placed | sign-off size |
-| DRC, LVS | clean | 0 markers, passed | 0 markers, passed | sign-off drc, lvs |
+| Target | Limit (A; B and C where they differ) | Revision A | Revision B | Revision C | Source |
+|---|---|---|---|---|---|
+| Core clock, setup | 123.2 MHz (8.1169 ns), 250 ps uncertainty | WNS +0.431 ns | WNS +0.431 ns | WNS +0.431 ns | sign-off slack |
+| AXI clock | 61.6 MHz, synchronous 2:1 | met | met | met | sign-off slack |
+| Hold | 40 ps; B, C 60 ps uncertainty, both corners | WNS +0.039 ns | WNS +0.019 ns | WNS +0.052 ns | sign-off slack |
+| Max transition | 1.5 ns; B, C 1.0 ns | met | met, worst 0.785 ns | met, worst 0.785 ns | sign-off electrical |
+| Core insertion delay (o) | 2.7 ns | 2.315 ns slow, 1.006 ns fast | 2.315 ns slow, 1.006 ns fast | 2.319 ns slow, 1.008 ns fast | `make clock-tree` |
+| Core skew (o) | 0.6 ns | 0.502 ns slow, 0.266 ns fast | 0.497 ns slow, 0.268 ns fast | 0.500 ns slow, 0.269 ns fast | `make clock-tree` |
+| Port delays | eq 3.2, map 4.1, llr 4.1, AXI 7.3 ns | met | met | met | sign-off slack, sdc |
+| Hold-buffer area (o) | under 10% of cell area | 0.84% | 0.85% | 0.85% | `make hold-buffers` |
+| Utilization (o) | 53% | 53.00% | 53.04% | 53.13% | `make utilization` |
+| Core aspect (o) | 1.6:1 | 1.601:1 | 1.601:1 | 1.601:1 | `make utilization` |
+| Static IR drop | 3% a rail | 0.165% (1.98 mV) | 0.164% | 0.164% | sign-off ir |
+| ECO edits | B at most 3%; C at most 1.0% | n/a | 1.15% | 0.87% | sign-off frozen, goal |
+| Throughput | two PUSC columns in 720 cycles | 720 cycles | same RTL | 720 cycles | bench `drain_cycles` |
+| Gather latency | 8 cycles | 7 cycles | same RTL | 7 cycles | RTL assertion, every bench run |
+| Mutants | 85% caught | 26 of 30 | same bench | 26 of 30 | sign-off mutants |
+| Cells | about 31,000 placed | 41,816 placed, 33,110 synthesized | 41,892 placed | 42,259 placed, 33,137 synthesized | sign-off size |
+| DRC, LVS | clean | 0 markers, passed | 0 markers, passed | 0 markers, passed | sign-off drc, lvs |
 
-Timing and IR summaries of both revisions, written by `make summaries`,
-stand in `runs/20261220-regions/` and `runs/20261220-regions-revb/`.
+Timing and IR summaries, written by `make summaries`, stand in
+`runs/20261221-revc/` for revision C and in `runs/20261220-regions/` and
+`runs/20261220-regions-revb/` for revisions A and B, whose layouts are the same.
 
 ## Status
 
-Closed: both revisions pass sign-off. The whole run of each ends in SIGNOFF
-PASS (`pbex`: 29 checks passed, `pbex_revb`: 30), with bench, mutants,
-coverage, gate-level simulation, equivalence, crossings, slack at every corner
-and mode, clocks, electrical, IR drop, routing, antennas, DRC and LVS among
-them, and `signoff/pending` is empty. The project's own checks (clock tree,
-utilization, hold buffers, revision B estimate, four-state reset run and scan
-shift through all eight chains) pass on both layouts.
+Closed: all three revisions pass sign-off. The whole run of each ends in
+SIGNOFF PASS (`pbex`: 29 checks passed, `pbex_revb`: 30, `pbex_revc`: 30), with
+bench, mutants, coverage, gate-level simulation, equivalence, crossings, the
+frozen layout, slack at every corner and mode, clocks, electrical, IR drop,
+routing, antennas, DRC and LVS among them, and `signoff/pending` is empty.
+The project's own checks (clock tree, utilization, hold buffers, four-state
+reset run and scan shift through all eight chains, and revision B's estimate
+on revision A) pass on all three layouts.
 
 Open, and listed in `doc/design_review.rst` section 5:
 
@@ -66,12 +70,13 @@ Open, and listed in `doc/design_review.rst` section 5:
   where a few demapper nets cross between the channels. Detailed routing ends
   with no violation.
 * The fences lengthened the routed wires by 16% (3.05 m to 3.53 m).
-* Revision B's worst hold is 19 ps, in shift mode on the `scan_in[7]` port
-  path, which the flow's functional-mode hold repair does not see.
+* Revisions A and B gather a rectangle that covers an FCH slot, let a later
+  rectangle take an earlier burst's last slot, may take a late reply to the
+  frame before as the FCH, and count a frame that an AXI reset meets in its
+  last slot as aborted. The specification states each, and revision C changes
+  all four.
 * Lane 1 carries a FUSC mapping that no schedule uses (two of the four
-  surviving mutants), and the checks do not compare a data rectangle with the
-  FCH slots (specification section 8.3).
-* An AXI reset during the FCH or DL-MAP pass is not tried by the bench.
+  surviving mutants in every revision).
 * Only `LANES = 2` was built.
 
 The specification deviates from the standard in three points (its section 14):
@@ -84,16 +89,22 @@ The specification deviates from the standard in three points (its section 14):
 
 ## Release 1.0
 
-Release 1.0 is commit e73f7e3. Its figures are those above, from the layouts
-built at commit a005c24. A fresh clone of commit e73f7e3, whose code and
+Release 1.0 is commit e73f7e3, with revisions A and B. Their figures are those
+above, from layouts equal to those built at commit a005c24. A fresh clone of commit e73f7e3, whose code and
 settings are a005c24's, gave SIGNOFF PASS for `pbex` and `pbex_revb` under
 `signoff run --release`, with the same layouts and recorded figures
 (`runs/20261220-release.rst`). The commits after it change only documents and
 run records.
 
+## Release 1.1
+
+Release 1.1 adds revision C beside revisions A and B, which stay as released.
+Its figures are those above, from run 20261221-revc.
+
 ## RTL freeze
 
-The RTL is frozen from commit b5b2011. The outline is fixed from the first
+The RTL of revisions A and B is frozen from commit b5b2011. Revision C's
+changes stand in `eco/revc.patch`, which make applies to a copy. The outline is fixed from the first
 routed database at a die of 2,447.04 x 1,538.46 um (3,764,673 um2) and a core
 of 2,426.88 x 1,515.78 um. A later RTL change needs a reason from a report, a
 review or a failing test, and is recorded in `runs/`.
@@ -104,12 +115,13 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the bench, mutants and coverage under the sign-off command, the flow
-through global placement with its checks of constraints, macros and supplies,
-the equivalence proof of that netlist, the early sign-off of the placed design
-and the floorplan and scan check. `make signoff` rebuilds both revisions from a
-clean checkout to GDS, writes the hand-off views (GDS, LEF, Liberty, netlist,
-SPEF and SDC) and runs the whole sign-off and the project's own checks.
+It runs the bench, mutants and coverage under the sign-off command, revision
+C's bench on the patched copy, the flow through global placement with its
+checks of constraints, macros and supplies, the equivalence proof of that
+netlist, the early sign-off of the placed design and the floorplan and scan
+check. `make signoff` rebuilds all three revisions from a clean checkout to
+GDS, writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) and
+runs the whole sign-off of each and the project's own checks.
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from those runs, and
 `SIGNOFF_FLAGS=--release` runs the release sign-off instead.
 `make views-readback` reads every hand-off SDC, SPEF, LEF and Liberty view
@@ -117,7 +129,10 @@ into fresh timing sessions and fails on any warning or on constraints that
 differ from those written, and `make views-figures SIGNOFF_RUN=NAME` sets the
 port timing of the Liberty views beside flat timing with the parasitics of
 that sign-off run (`revb-views-readback` and `revb-views-figures` with
-`SIGNOFF_RUN_B` for revision B). `make summaries RUN=RUN SIGNOFF_RUN=NAME`
+`SIGNOFF_RUN_B` for revision B, and the `revc-` targets with `SIGNOFF_RUN_C`
+for revision C). `make revc-source` writes the patched copy of revision C's
+RTL, bench and specification into `build/pbex_revc/source`, and `make revc-sim`
+runs its bench in the simulator. `make summaries RUN=RUN SIGNOFF_RUN=NAME`
 writes the timing and IR summaries of a sign-off run into `runs/RUN/`.
 Set `THREADS` to pin the thread count.
 
@@ -134,6 +149,7 @@ their versions and the step that each runs are listed in `tools/README.rst`.
 | `tb/`, `tests/cases/` | Reference model, self-checking testbench and its scenarios, four-state and scan shift benches |
 | `constraints/` | SDC of the functional and shift modes |
 | `flow/` | Floorplan, placement, clock tree, routing, finishing and ECO scripts with their settings |
+| `eco/` | Revision C's patch to the RTL, bench and specification, and its logic on revision B's registers |
 | `scripts/` | Rebuild stamps, views and their readback, GDS merge, run summaries and the project's own checks |
 | `signoff/` | Sign-off configurations, locked limits and pending items |
 | `doc/` | Specification, ports and registers, implementation, integration notes, design review |
