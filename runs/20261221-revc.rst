@@ -160,7 +160,24 @@ layout that this run rebuilt.
                                                                        pass
    ==========================  ==========  ==========  ==============  ===============================
 
-5. Not checked
+5. Hand-off views
+=================
+
+Revision C's views were written by ``make revc-views`` in the same checkout,
+from the constraints that its stage writes with revision B's limits. ``make
+revc-views-readback`` read every SDC, SPEF, LEF and Liberty view into fresh
+sessions, and ``make revc-views-figures`` set the Liberty views beside flat
+timing with the parasitics of this run's sign-off of revision C
+(``20261221-revc/view-figures.txt``)::
+
+   readback of build/pbex_revc/views: 12 passed, 0 failed
+
+The Liberty views, derated as a chip times them, agree with flat timing within
+47 ps at every port and corner compared, the same bound as for revisions A and
+B. The pin order is revision A's, which the frozen check holds
+(``20261220-regions/pins.txt``).
+
+6. Not checked
 ==============
 
 The timing of the check logic's own paths was read once, on the layout that
