@@ -173,8 +173,7 @@ timing with the parasitics of this run's sign-off of revision C
    readback of build/pbex_revc/views: 12 passed, 0 failed
 
 The Liberty views, derated as a chip times them, agree with flat timing within
-47 ps at every port and corner compared, the same bound as for revisions A and
-B. The pin order is revision A's, which the frozen check holds
+47 ps at every port and corner compared (46 ps for revisions A and B). The pin order is revision A's, which the frozen check holds
 (``20261220-regions/pins.txt``).
 
 6. Not checked
