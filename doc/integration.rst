@@ -124,7 +124,8 @@ The timing views are written without port drivers and must be timed with
 propagated clocks. Their clock-to-output arcs hold delays before derating,
 while their setup and hold arcs already include the block's 5% derates, so
 the chip's own cell derates complete them. Timed so, they agree with flat
-timing of the layout within 40 ps at the ports compared. The bound on
+timing of the layout within 47 ps at the ports compared (46 ps in revisions A
+and B, 47 ps in revision C, read late at ``eq_ready`` at the slow corner). The bound on
 ``scan_out`` in functional mode is set with ``-to`` and is not in the views.
 
 The typical SPEF is extracted with the kit's nominal rules. The slow and fast
