@@ -76,7 +76,12 @@ Open, and listed in `doc/design_review.rst` section 5:
   last slot as aborted. The specification states each, and revision C changes
   all four.
 * Lane 1 carries a FUSC mapping that no schedule uses (two of the four
-  surviving mutants in every revision).
+  surviving mutants in every revision). In revision C's draw of control
+  mutants one of 20 survives, a test in the planner's FCH step that a frame
+  start always makes true, in code that A and B share.
+* Revision C's map check delays the data pass by up to 2,059 cycles for the
+  largest map, so the decoder's DL-MAP allowance shrinks from 25,344 to 23,285
+  cycles (integration notes, section 1).
 * Only `LANES = 2` was built.
 
 The specification deviates from the standard in three points (its section 14):
