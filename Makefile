@@ -23,7 +23,7 @@ $(shell mkdir -p $(BUILD)/logs $(STAMPS))
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place_global place cts route final gds views units-picture \
-        equivalence early check-placed check-floorplan sim signoff ci ci-signoff clean FORCE \
+        equivalence early early-revb early-revc check-placed check-floorplan sim signoff ci ci-signoff clean FORCE \
         clock-tree utilization hold-buffers revb-estimate xprop scan-shift \
         revb revb-views signoff-revb
 
@@ -462,6 +462,14 @@ equivalence: $(BUILD)/equivalence/passed
 early: $(BUILD)/3_1_gpl.def
 	signoff run $(SIGNOFF_CFG) --early $< --out $(SIGNOFF_OUT)/early
 
+# Revision B is placed as revision A, and revision C is not placed before its
+# ECO, so the early runs read A's placed design and C's synthesized netlist
+early-revb: $(BUILD)/3_1_gpl.def
+	signoff run signoff/pbex_revb.toml --early $< --out $(SIGNOFF_OUT)/early_revb
+
+early-revc: $(BUILD_C)/synth/pbex.v
+	signoff run signoff/pbex_revc.toml --early $< --out $(SIGNOFF_OUT)/early_revc
+
 # ============================================================================
 # Simulation
 # ============================================================================
@@ -551,7 +559,7 @@ signoff-revc: revc-views
 	test $$failed -eq 0
 
 # Each step runs even when an earlier one fails, and the last line counts them
-CI_STEPS := ci-signoff ci-signoff-revc check-placed equivalence early check-floorplan
+CI_STEPS := ci-signoff ci-signoff-revc check-placed equivalence early early-revb early-revc check-floorplan
 
 ci-signoff:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci

@@ -58,7 +58,8 @@ Closed: all three revisions pass sign-off. The whole run of each ends in
 SIGNOFF PASS (`pbex`: 29 checks passed, `pbex_revb`: 30, `pbex_revc`: 30), with
 bench, mutants, coverage, gate-level simulation, equivalence, crossings, the
 frozen layout, slack at every corner and mode, clocks, electrical, IR drop,
-routing, antennas, DRC and LVS among them, and `signoff/pending` is empty.
+routing, antennas, DRC and LVS among them. `signoff/pending` holds one row,
+for the early run alone (below), and none that a whole run reads.
 The project's own checks (clock tree, utilization, hold buffers, four-state
 reset run and scan shift through all eight chains, and revision B's estimate
 on revision A) pass on all three layouts.
@@ -83,6 +84,13 @@ Open, and listed in `doc/design_review.rst` section 5:
   largest map, so the decoder's DL-MAP allowance shrinks from 25,344 to 23,285
   cycles (integration notes, section 1).
 * Only `LANES = 2` was built.
+* Tool item (`signoff/pending`): the early run of `pbex_revc` can read only the
+  synthesized netlist, whose scan chains are not stitched yet, and there it
+  finds that the four scan-port exceptions match no path, although the sign-off
+  command's notes say that such exceptions are not judged on such a netlist.
+  The early run of `pbex` on its placed design reads the same constraints with
+  the chains stitched and passes, and the whole run of `pbex_revc` passes its
+  exceptions check.
 
 The specification deviates from the standard in three points (its section 14):
 
@@ -123,8 +131,8 @@ The test command, which CI runs, is
 It runs the bench, mutants and coverage under the sign-off command, revision
 C's bench on the patched copy, the flow through global placement with its
 checks of constraints, macros and supplies, the equivalence proof of that
-netlist, the early sign-off of the placed design and the floorplan and scan
-check. `make signoff` rebuilds all three revisions from a clean checkout to
+netlist, the early sign-off of `pbex` and `pbex_revb` on the placed design and
+of `pbex_revc` on its synthesized netlist, and the floorplan and scan check. `make signoff` rebuilds all three revisions from a clean checkout to
 GDS, writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) and
 runs the whole sign-off of each and the project's own checks.
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from those runs, and
