@@ -10,9 +10,10 @@ requirements and the plan, and a second time by reading the plan against the
 requirements. Each finding below is a failing case that was shown on the plan,
 with its fix and the test or run that covers it. Bench runs are named by their
 plusargs (``test=NAME``) in the testbench. The status column gives the result on
-the current design: the bench runs of the sign-off run of run 20261220-regions,
-the sign-off checks of that run, and the project's own scripts on its routed
-database (``runs/20261220-regions.rst``).
+the current design: the bench runs and sign-off checks of run 20261221-revc,
+which rebuilt revisions A and B equal to run 20261220-regions and built
+revision C, and the project's own scripts on those routed databases
+(``runs/20261221-revc.rst``).
 
 2. First review
 ===============
