@@ -39,3 +39,6 @@ revisions of run 20261220-regions (``20261220-handoff.rst``).
 
 Run 20261220-release built commit e73f7e3 from a fresh clone and passed the
 release sign-off at both levels (``20261220-release.rst``).
+
+Run 20261221-release built commit a15bcb5 from a fresh clone and passed the
+release sign-off at all three levels (``20261221-release.rst``).

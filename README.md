@@ -111,8 +111,13 @@ run records.
 
 ## Release 1.1
 
-Release 1.1 adds revision C beside revisions A and B, which stay as released.
-Its figures are those above, from run 20261221-revc.
+Release 1.1 is commit a15bcb5. It adds revision C beside revisions A and B,
+which stay as released. Its figures are those above, from run 20261221-revc
+(code of commit f51eea0). A fresh clone of commit a15bcb5 gave SIGNOFF PASS
+for `pbex`, `pbex_revb` and `pbex_revc` under `signoff run --release`, with
+the same three layouts and every recorded figure found again
+(`runs/20261221-release.rst`). The commits after it add the early sign-off of
+revisions B and C to CI and change documents and run records.
 
 ## RTL freeze
 
