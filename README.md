@@ -45,7 +45,7 @@ buffers and the tie cells of the macros' unused pins.
 | Throughput | two PUSC columns in 720 cycles | 720 cycles | same RTL | 720 cycles | bench `drain_cycles` |
 | Gather latency | 8 cycles | 7 cycles | same RTL | 7 cycles | RTL assertion, every bench run |
 | Mutants | 85% caught | 26 of 30 | same bench | 26 of 30 | sign-off mutants |
-| Cells | about 31,000 placed | 41,816 placed, 33,110 synthesized | 41,892 placed | 42,259 placed, 33,137 synthesized | sign-off size |
+| Cells | about 31,000 placed | 41,816 placed, 33,110 synthesized | 41,892 placed | 42,259 placed, 33,128 synthesized | sign-off size |
 | DRC, LVS | clean | 0 markers, passed | 0 markers, passed | 0 markers, passed | sign-off drc, lvs |
 
 Timing and IR summaries, written by `make summaries`, stand in
@@ -64,7 +64,7 @@ The project's own checks (clock tree, utilization, hold buffers, four-state
 reset run and scan shift through all eight chains, and revision B's estimate
 on revision A) pass on all three layouts.
 
-Open, and listed in `doc/design_review.rst` section 5:
+Open, and listed in `doc/design_review.rst` sections 5 and 6:
 
 * Global routing keeps its reserve (30% on Metal2 and Metal3, 15% above) but
   for one track on each of 10 edges, most at the top of the vertical channel,
