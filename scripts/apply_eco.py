@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 # ============================================================================
-# apply_eco.py : copy of the design with an ECO patch applied
+# apply_eco.py : copy of the design with its patches applied
 # ============================================================================
-# Usage: apply_eco.py PATCH FOLDER
+# Usage: apply_eco.py PATCH [PATCH ...] FOLDER
 
 import json
 import os
@@ -13,9 +13,9 @@ import sys
 # The design, its bench and cases, and the specification with its interface
 COPIED = ["rtl", "tb", "tests", "doc/specification.rst", "doc/interface.rst", "design.json"]
 
-if len(sys.argv) != 3:
-    sys.exit("usage: apply_eco.py PATCH FOLDER")
-patch, folder = sys.argv[1:]
+if len(sys.argv) < 3:
+    sys.exit("usage: apply_eco.py PATCH [PATCH ...] FOLDER")
+patches, folder = sys.argv[1:-1], sys.argv[-1]
 
 shutil.rmtree(folder, ignore_errors=True)
 for item in COPIED:
@@ -26,13 +26,15 @@ for item in COPIED:
         os.makedirs(os.path.dirname(target) or ".", exist_ok=True)
         shutil.copy2(item, target)
 
-# Every hunk must apply exactly, or the copy is not the patched design
-result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "--fuzz=0",
-                         "-d", folder, "-i", os.path.abspath(patch)], capture_output=True, text=True)
-print(result.stdout, end="")
-if result.returncode != 0:
-    print(result.stderr, end="", file=sys.stderr)
-    sys.exit(f"apply_eco: {patch} does not apply")
+# In the order given, and every hunk must apply exactly, or the copy is not
+# the patched design
+for patch in patches:
+    result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "--fuzz=0",
+                             "-d", folder, "-i", os.path.abspath(patch)], capture_output=True, text=True)
+    print(result.stdout, end="")
+    if result.returncode != 0:
+        print(result.stderr, end="", file=sys.stderr)
+        sys.exit(f"apply_eco: {patch} does not apply")
 
 # Paths in the copy's design.json count from the project's root
 path = os.path.join(folder, "design.json")
