@@ -8,16 +8,23 @@ THREADS ?= 4
 
 include tools/tools.mk
 
-RTL_FILES   := $(shell python3 scripts/design.py files)
+DESIGN      ?= design.json
+RTL_FILES   := $(shell python3 scripts/design.py files $(DESIGN))
 SDC_FUNC    := constraints/pbex_func.sdc
 SDC_SHIFT   := constraints/pbex_shift.sdc
-FLOW_COMMON := flow/settings.tcl flow/common.tcl $(SDC_FUNC)
-SIGNOFF_CFG := signoff/pbex.toml
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(SDC_FUNC) $(LEVEL_FILES)
+SIGNOFF_CFG ?= signoff/pbex.toml
 SIGNOFF_OUT ?= build/signoff
 STAMPS      := $(BUILD)/stamps
 STAMP       := python3 scripts/stamp.py
 
-export BUILD THREADS SDC_FUNC SDC_SHIFT
+# A level's own settings, read after revision A's, and the files of its own
+# steps, which join every stage's stamp (revision D)
+LEVEL          ?= pbex
+LEVEL_SETTINGS ?=
+LEVEL_FILES    ?=
+
+export BUILD THREADS SDC_FUNC SDC_SHIFT LEVEL LEVEL_SETTINGS
 
 $(shell mkdir -p $(BUILD)/logs $(STAMPS))
 
@@ -396,6 +403,89 @@ revc-sim: $(DESIGN_C)
 	done
 
 # ============================================================================
+# Revision D: the derivative, built again from RTL in its own outline
+# ============================================================================
+
+# Revision C's patch and then D's own make D's RTL in a copy. The stages are
+# revision A's scripts, run in D's folder on that copy, with D's settings
+# read after A's.
+BUILD_D      ?= build/pbex_revd
+STAMPS_D     := $(BUILD_D)/stamps
+SOURCE_D     := $(BUILD_D)/source
+DESIGN_D     := $(SOURCE_D)/design.json
+PATCH_D      := revd/revd.patch
+SETTINGS_D   := flow/settings_revd.tcl
+FINAL_DB_D   := $(BUILD_D)/final/pbex.odb
+VIEWS_D      := $(BUILD_D)/views
+
+$(shell mkdir -p $(BUILD_D)/logs $(STAMPS_D))
+
+.PHONY: revd-source revd-synth revd-place-global revd-place revd revd-picture revd-views revd-views-readback \
+        revd-views-figures revd-sim revd-equivalence revd-check-placed revd-check-floorplan early-revd \
+        signoff-revd ci-signoff-revd revd-reset-tree revd-spares
+
+$(STAMPS_D)/source: FORCE
+	@$(STAMP) $@ $(PATCH_C) $(PATCH_D) scripts/apply_eco.py $(RTL_FILES) $(BENCH_FILES) design.json \
+	  doc/specification.rst doc/interface.rst $(wildcard tests/cases/*)
+
+$(DESIGN_D): $(STAMPS_D)/source
+	python3 scripts/apply_eco.py $(PATCH_C) $(PATCH_D) $(SOURCE_D)
+
+revd-source: $(DESIGN_D)
+
+RTL_FILES_D = $(shell python3 scripts/design.py files $(DESIGN_D))
+FILES_D     := $(SETTINGS_D) flow/revd_place_global.tcl flow/revd_shift_hold.tcl $(SDC_SHIFT)
+REVD_MAKE   = $(MAKE) --no-print-directory BUILD=$(BUILD_D) DESIGN=$(DESIGN_D) LEVEL=pbex_revd LEVEL_SETTINGS=$(SETTINGS_D) \
+              LEVEL_FILES="$(FILES_D)" SIGNOFF_CFG=signoff/pbex_revd.toml SIGNOFF_RUN=pbex_revd EARLY_OUT=early_revd
+
+revd-synth: $(DESIGN_D)
+	$(REVD_MAKE) synth
+
+revd-place-global: $(DESIGN_D)
+	$(REVD_MAKE) place_global
+
+revd-place: $(DESIGN_D)
+	$(REVD_MAKE) place
+
+revd: $(DESIGN_D)
+	$(REVD_MAKE) gds
+
+revd-picture: $(DESIGN_D)
+	$(REVD_MAKE) units-picture
+
+revd-views: $(DESIGN_D)
+	$(REVD_MAKE) views
+
+revd-views-readback: $(DESIGN_D)
+	$(REVD_MAKE) views-readback
+
+revd-views-figures: $(DESIGN_D)
+	$(REVD_MAKE) views-figures
+
+revd-equivalence: $(DESIGN_D)
+	$(REVD_MAKE) equivalence
+
+revd-check-placed: $(DESIGN_D)
+	$(REVD_MAKE) check-placed
+
+revd-check-floorplan: $(DESIGN_D)
+	$(REVD_MAKE) check-floorplan
+
+early-revd: $(DESIGN_D)
+	$(REVD_MAKE) early
+
+# D's bench is revision C's, run on D's RTL
+revd-sim: $(DESIGN_D)
+	python3 scripts/design.py plusargs $(DESIGN_D) | while read -r plusargs; do \
+	  $(RUN_SIM) --top $(BENCH_TOP) $(addprefix -I ,$(shell python3 scripts/design.py bench_inc $(DESIGN_D))) \
+	    $(RTL_FILES_D) $(shell python3 scripts/design.py bench_files $(DESIGN_D)) $(SIM_MODELS) \
+	    $$plusargs +period_ns=8.1169 || exit 1; \
+	done
+
+ci-signoff-revd: revd-source
+	signoff run signoff/pbex_revd.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_revd
+
+# ============================================================================
 # Hand-off views read back, and the figures of the run records
 # ============================================================================
 
@@ -459,8 +549,10 @@ $(BUILD)/equivalence/passed: $(STAMPS)/equivalence | $(BUILD)/3_1_gpl.odb
 
 equivalence: $(BUILD)/equivalence/passed
 
+EARLY_OUT ?= early
+
 early: $(BUILD)/3_1_gpl.def
-	signoff run $(SIGNOFF_CFG) --early $< --out $(SIGNOFF_OUT)/early
+	signoff run $(SIGNOFF_CFG) --early $< --out $(SIGNOFF_OUT)/$(EARLY_OUT)
 
 # Revision B is placed as revision A, and revision C is not placed before its
 # ECO, so the early runs read A's placed design and C's synthesized netlist
@@ -521,14 +613,22 @@ scan-shift:
 
 OWN_CHECKS := clock-tree utilization hold-buffers revb-estimate xprop scan-shift
 
+# Revision D's reset recovery at the slow corner, and its spares. On other
+# levels the recovery is only reported.
+reset-tree:
+	DEF=$(FINAL_DEF) SPEF=$(PARASITICS)/slow_1p08V_125C.spef CORNER=slow $(LAYOUT_RUN) scripts/reset_tree.tcl
+
+spares:
+	DEF=$(FINAL_DEF) SPARE_LIST=$(dir $(FINAL_DEF))spares.txt $(LAYOUT_RUN) scripts/spares.tcl
+
 # SIGNOFF_FLAGS passes --record or --release to the three whole runs, which
 # go one after the other
 SIGNOFF_FLAGS ?=
 
-signoff: views revb-views revc-views
+signoff: views revb-views revc-views revd-views
 	signoff run $(SIGNOFF_CFG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pbex
 	@failed=0; \
-	for check in $(OWN_CHECKS) signoff-revb signoff-revc; do \
+	for check in $(OWN_CHECKS) reset-tree signoff-revb signoff-revc signoff-revd; do \
 	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "own check failed: $$check"; }; \
 	done; \
 	test $$failed -eq 0
@@ -558,8 +658,22 @@ signoff-revc: revc-views
 	done; \
 	test $$failed -eq 0
 
+# Revision D reads its own targets through LEVEL, and its chains and RTL
+REVD_CHECKS = LEVEL=pbex_revd FINAL_DEF=$(BUILD_D)/final/pbex.def FINAL_NETLIST=$(BUILD_D)/final/pbex.v \
+              CHAIN_ORDER=$(BUILD_D)/scan_chains.txt PARASITICS=$(SIGNOFF_OUT)/pbex_revd/parasitics \
+              XPROP_RTL="$(RTL_FILES_D)"
+
+signoff-revd: revd-views
+	signoff run signoff/pbex_revd.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pbex_revd
+	@failed=0; \
+	for check in clock-tree utilization hold-buffers xprop scan-shift reset-tree spares; do \
+	  $(MAKE) --no-print-directory $$check $(REVD_CHECKS) || { failed=$$((failed + 1)); echo "own check failed: $$check"; }; \
+	done; \
+	test $$failed -eq 0
+
 # Each step runs even when an earlier one fails, and the last line counts them
-CI_STEPS := ci-signoff ci-signoff-revc check-placed equivalence early early-revb early-revc check-floorplan
+CI_STEPS := ci-signoff ci-signoff-revc ci-signoff-revd check-placed equivalence early early-revb early-revc check-floorplan \
+            revd-check-placed revd-equivalence early-revd revd-check-floorplan
 
 ci-signoff:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci

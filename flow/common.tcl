@@ -5,6 +5,11 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 
+# A level built again from RTL reads its own settings over revision A's
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  source $::env(LEVEL_SETTINGS)
+}
+
 set build       $::env(BUILD)
 set sdc_func    $::env(SDC_FUNC)
 set threads     [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
@@ -153,6 +158,18 @@ proc report_stage_timing {stage} {
   report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 >> $file
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+}
+
+# ============================================================================
+# Steps of a level's own
+# ============================================================================
+
+# A level's settings may name a script for a point of the flow, which then
+# runs there at the global level
+proc level_step {point} {
+  if {[info exists ::level_steps] && [dict exists $::level_steps $point]} {
+    uplevel #0 [list source [file join $::flow_dir [dict get $::level_steps $point]]]
+  }
 }
 
 # ============================================================================

@@ -71,11 +71,15 @@ set macro_height  [expr {[$column_master getHeight] / double($dbu)}]
 set west_x [snap [expr {$core_left + $macro_west_strip}] $core_left $site_width]
 set east_x [snap [expr {$west_x + $macro_width + $macro_column_gap}] $core_left $site_width]
 
-# Macro rows from the south edge up, on the row grid
+# Macro rows from the south edge up, on the row grid. Each channel may have
+# a height of its own.
+foreach channel {a b} {
+  set height($channel) [expr {[info exists channel_${channel}_height] ? [set channel_${channel}_height] : $channel_height}]
+}
 set row_y(4) [snap [expr {$core_bottom + $south_margin}] $core_bottom $row_height]
-set row_y(3) [snap [expr {$row_y(4) + $macro_height + $channel_height}] $core_bottom $row_height]
+set row_y(3) [snap [expr {$row_y(4) + $macro_height + $height(b)}] $core_bottom $row_height]
 set row_y(2) [snap [expr {$row_y(3) + $macro_height + $back_to_back_gap}] $core_bottom $row_height]
-set row_y(1) [snap [expr {$row_y(2) + $macro_height + $channel_height}] $core_bottom $row_height]
+set row_y(1) [snap [expr {$row_y(2) + $macro_height + $height(a)}] $core_bottom $row_height]
 
 foreach {row pair bank orient} $macro_rows {
   foreach column [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {

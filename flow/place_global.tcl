@@ -39,14 +39,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The sequencer's second box is the strip west of the burst table
-set gap [expr {round($region_gap * $dbu)}]
-set region_boxes [dict create \
-  lanes     [list [list [expr {$array_east + $gap}] $array_bottom \
-                  [expr {$array_east + $gap + round($lane_select_width * $dbu)}] $array_top]] \
-  sequencer [list [list $column_east [expr {$array_top + $gap}] [$core xMax] $table_bottom] \
-                  [list $column_east $table_bottom $table_west [$core yMax]]]]
-
 # Unit of every cell, written for the placement picture
 source $flow_dir/units.tcl
 set unit_of [cell_units $block]
@@ -55,6 +47,44 @@ dict for {name unit} $unit_of {
   puts $file "$unit $name"
 }
 close $file
+
+# Cell area of each fence's units
+set member_area [dict create]
+dict for {name members} $unit_regions {
+  dict set member_area $name 0.0
+}
+dict for {cell unit} $unit_of {
+  set master [[$block findInst $cell] getMaster]
+  dict for {name members} $unit_regions {
+    if {$unit in $members && ![$master isBlock]} {
+      dict set member_area $name [expr {[dict get $member_area $name] + \
+        [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    }
+  }
+}
+
+# The sequencer's north band reaches west of the array's east column where a
+# fill limit is set, as far as that fill needs. Its second box is the strip
+# west of the burst table.
+set gap [expr {round($region_gap * $dbu)}]
+set lanes_east [expr {$array_east + $gap + round($lane_select_width * $dbu)}]
+set sequencer_west $column_east
+set sequencer_east [$core xMax]
+if {[info exists sequencer_east_edge] && $sequencer_east_edge eq "lanes"} {
+  set sequencer_east $lanes_east
+}
+if {[info exists sequencer_fill]} {
+  set band_low  [expr {$array_top + $gap}]
+  set needed    [expr {[dict get $member_area sequencer] / $sequencer_fill * $dbu * $dbu}]
+  set east_part [expr {($sequencer_east - $column_east) * double($table_bottom - $band_low) + \
+                       ($table_west - $column_east) * double([$core yMax] - $table_bottom)}]
+  set depth     [expr {double([$core yMax] - $band_low)}]
+  set sequencer_west [expr {max([$core xMin], $column_east - round(max(0.0, $needed - $east_part) / $depth))}]
+}
+set region_boxes [dict create \
+  lanes     [list [list [expr {$array_east + $gap}] $array_bottom $lanes_east $array_top]] \
+  sequencer [list [list $sequencer_west [expr {$array_top + $gap}] $sequencer_east $table_bottom] \
+                  [list $sequencer_west $table_bottom $table_west [$core yMax]]]]
 
 dict for {name members} $unit_regions {
   set region [odb::dbRegion_create $block $name]
@@ -78,6 +108,21 @@ dict for {name members} $unit_regions {
     [lmap box [dict get $region_boxes $name] {lmap value $box {expr {$value / double($dbu)}}}]]
 }
 
+# Fill of each fence by its units' synthesized and swapped cells
+set file [open $report_dir/3_1_regions.rpt w]
+puts $file [format "%-10s %12s %12s %7s" region "cells um2" "area um2" fill]
+dict for {name boxes} $region_boxes {
+  set area 0.0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set area [expr {$area + ($x1 - $x0) * double($y1 - $y0) / $dbu / $dbu}]
+  }
+  puts $file [format "%-10s %12.0f %12.0f %6.1f%%" $name [dict get $member_area $name] $area \
+    [expr {100.0 * [dict get $member_area $name] / $area}]]
+}
+close $file
+puts [exec cat $report_dir/3_1_regions.rpt]
+
 set lane_select [list]
 dict for {name unit} $unit_of {
   set inst [$block findInst $name]
@@ -93,6 +138,8 @@ set_placement_padding -instances $lane_select -left $lane_select_pad -right $lan
 
 global_placement -timing_driven -routability_driven -density $place_density \
   -pad_left $place_pad_left -pad_right $place_pad_right
+
+level_step global_placement
 
 # ============================================================================
 # Scan chains

@@ -139,6 +139,7 @@ repair_design -slew_margin $routed_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports $mode_ports]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
   {*}[router_options routed_hold_repair]
+level_step routed_repair
 detailed_placement
 global_route -end_incremental
 filler_placement $fill_cells

@@ -2,7 +2,11 @@
 # scan_stitch.tcl : scan chains stitched by location
 # ============================================================================
 
-set scan_masters [lsort -unique [dict values $scan_flop_map]]
+set scan_masters [dict values $scan_flop_map]
+if {[info exists scan_flop_qn_map]} {
+  lappend scan_masters {*}[dict values $scan_flop_qn_map]
+}
+set scan_masters [lsort -unique $scan_masters]
 
 # ============================================================================
 # Clock domains

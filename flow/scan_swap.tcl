@@ -10,7 +10,16 @@ foreach inst [$block getInsts] {
   if {![dict exists $scan_flop_map $plain]} {
     continue
   }
-  set scan_master [[ord::get_db] findMaster [dict get $scan_flop_map $plain]]
+  set scan_name [dict get $scan_flop_map $plain]
+
+  # Where the map gives a flop without QN, a flop whose QN is used keeps one
+  # that has it
+  set inverted [$inst findITerm QN]
+  if {[info exists scan_flop_qn_map] && [dict exists $scan_flop_qn_map $scan_name]
+      && $inverted ne "NULL" && [$inverted getNet] ne "NULL"} {
+    set scan_name [dict get $scan_flop_qn_map $scan_name]
+  }
+  set scan_master [[ord::get_db] findMaster $scan_name]
 
   # Connections by pin name
   set connections [list]
@@ -30,11 +39,11 @@ foreach inst [$block getInsts] {
   }
   [$scan_inst findITerm SCE] connect $scan_enable_net
 
-  dict incr swapped $plain
+  dict incr swapped "$plain $scan_name"
 }
 
-dict for {plain count} $swapped {
-  puts [format "scan swap: %6d %s to %s" $count $plain [dict get $scan_flop_map $plain]]
+dict for {pair count} $swapped {
+  puts [format "scan swap: %6d %s to %s" $count {*}$pair]
 }
 
 set plain_left 0

@@ -4,6 +4,9 @@
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/settings.tcl
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  source $::env(LEVEL_SETTINGS)
+}
 
 # A database (IN_DB) or a DEF (DEF) of the layout
 set build  [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/pbex"}]
@@ -49,7 +52,8 @@ set placed_window        {-6.0 1.0}
 set routed_window        {-1.5 1.5}
 set target_west_strip    120.0
 set target_column_gap    40.0
-set target_channel       150.0
+set target_channel_a     150.0
+set target_channel_b     150.0
 set target_back_to_back  20.0
 set target_south_margin  10.0
 set grid_tolerance       4.0
@@ -63,6 +67,20 @@ set pin_targets {
   clk      top     {0.40 0.60}
   rst_n    top     {0.40 0.60}
   scan_*   top     {0.40 0.60}
+}
+
+# Revision D: the chip's slot, its utilization fixed from its first routed
+# database, a narrower west strip that widens the vertical channel, and the
+# map bytes beside the sequencer and parser fence in the north band
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "pbex"}]
+if {$level eq "pbex_revd"} {
+  set target_utilization   62.0
+  set target_west_strip    100.0
+  set target_column_gap    60.0
+  set target_channel_a     160.0
+  set target_channel_b     130.0
+  set index [expr {[lsearch -exact $pin_targets map_*] + 2}]
+  set pin_targets [lreplace $pin_targets $index $index {0.75 1.00}]
 }
 
 # ============================================================================
@@ -88,7 +106,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
-puts "layout: $layout ($stage)"
+puts "layout: $layout ($stage), targets of $level"
 
 # ============================================================================
 # Outline and utilization
@@ -180,11 +198,11 @@ if {[dict size $columns] == 8} {
     [format "%.2f um" [expr {$x(0,0) - $core_x}]]
   result [near [expr {$x(1,0) - $right(0,0)}] $target_column_gap $grid_tolerance] "column gap" \
     [format "%.2f um" [expr {$x(1,0) - $right(0,0)}]]
-  result [near [expr {$y(0,0) - $top(0,1)}] $target_channel $grid_tolerance] "channel A" \
+  result [near [expr {$y(0,0) - $top(0,1)}] $target_channel_a $grid_tolerance] "channel A" \
     [format "%.2f um" [expr {$y(0,0) - $top(0,1)}]]
   result [near [expr {$y(0,1) - $top(2,0)}] $target_back_to_back $grid_tolerance] "rows 2 and 3 gap" \
     [format "%.2f um" [expr {$y(0,1) - $top(2,0)}]]
-  result [near [expr {$y(2,0) - $top(2,1)}] $target_channel $grid_tolerance] "channel B" \
+  result [near [expr {$y(2,0) - $top(2,1)}] $target_channel_b $grid_tolerance] "channel B" \
     [format "%.2f um" [expr {$y(2,0) - $top(2,1)}]]
   result [near [expr {$y(2,1) - $core_y}] $target_south_margin $grid_tolerance] "south row margin" \
     [format "%.2f um" [expr {$y(2,1) - $core_y}]]
@@ -345,7 +363,11 @@ foreach {pattern edge span} $pin_targets {
 # Scan
 # ============================================================================
 
-set scan_masters [lsort -unique [dict values $scan_flop_map]]
+set scan_masters [dict values $scan_flop_map]
+if {[info exists scan_flop_qn_map]} {
+  lappend scan_masters {*}[dict values $scan_flop_qn_map]
+}
+set scan_masters [lsort -unique $scan_masters]
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {

@@ -17,6 +17,22 @@ proc env_or {name default} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
 
+# A target of a level's own, from the [vars] table of its sign-off
+# configuration
+proc level_target {check level name} {
+  set path $::root/signoff/$level.toml
+  if {![file exists $path]} {
+    give_up $check "no configuration $path"
+  }
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp -line "^$name\\s*=\\s*\"(\[^\"\]+)\"" $text -> value]} {
+    give_up $check "no $name in $path"
+  }
+  return $value
+}
+
 # ============================================================================
 # Layout
 # ============================================================================

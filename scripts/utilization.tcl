@@ -14,6 +14,13 @@ set utilization_window  1.5
 set target_aspect       1.6
 set aspect_tolerance    0.02
 
+# Revision D fills the chip's smaller slot, and its target was fixed from its
+# first routed database
+set level [env_or LEVEL pbex]
+if {$level eq "pbex_revd"} {
+  set target_utilization 62.0
+}
+
 set layout [read_layout $check $build/final/pbex.def]
 set block  [ord::get_db_block]
 
@@ -67,7 +74,7 @@ if {$routed} {
   set passed $aspect_ok
   set judged "not routed, reported only"
 }
-puts [format "%s: %s, utilization %.2f%% (%s), core aspect %.3f:1 (target %.1f within %.0f%%)" \
-  $check [expr {$passed ? "PASS" : "FAIL"}] $utilization $judged $aspect $target_aspect \
+puts [format "%s: %s, %s utilization %.2f%% (%s), core aspect %.3f:1 (target %.1f within %.0f%%)" \
+  $check [expr {$passed ? "PASS" : "FAIL"}] $level $utilization $judged $aspect $target_aspect \
   [expr {100 * $aspect_tolerance}]]
 exit [expr {$passed ? 0 : 1}]

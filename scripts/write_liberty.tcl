@@ -6,6 +6,12 @@
 
 set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 set corner $env(CORNER)
+
+# A level built from RTL (revision D) brings its limits with its settings
+if {[info exists env(LEVEL_SETTINGS)] && $env(LEVEL_SETTINGS) ne ""} {
+  source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
+  source $env(LEVEL_SETTINGS)
+}
 set cells [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set srams [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 

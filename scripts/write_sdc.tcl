@@ -7,6 +7,12 @@
 set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 set mode $env(MODE)
 
+# A level built from RTL (revision D) brings its limits with its settings
+if {[info exists env(LEVEL_SETTINGS)] && $env(LEVEL_SETTINGS) ne ""} {
+  source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
+  source $env(LEVEL_SETTINGS)
+}
+
 # Every corner is loaded, so that the reference pin of each clock's port
 # budgets is the register nearest the mean arrival at all three
 define_corners slow typ fast
