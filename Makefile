@@ -420,10 +420,6 @@ VIEWS_D      := $(BUILD_D)/views
 
 $(shell mkdir -p $(BUILD_D)/logs $(STAMPS_D))
 
-.PHONY: revd-source revd-synth revd-place-global revd-place revd revd-picture revd-views revd-views-readback \
-        revd-views-figures revd-sim revd-equivalence revd-check-placed revd-check-floorplan early-revd \
-        signoff-revd ci-signoff-revd revd-reset-tree revd-spares
-
 $(STAMPS_D)/source: FORCE
 	@$(STAMP) $@ $(PATCH_C) $(PATCH_D) scripts/apply_eco.py $(RTL_FILES) $(BENCH_FILES) design.json \
 	  doc/specification.rst doc/interface.rst $(wildcard tests/cases/*)
@@ -438,41 +434,17 @@ FILES_D     := $(SETTINGS_D) flow/revd_place_global.tcl flow/revd_shift_hold.tcl
 REVD_MAKE   = $(MAKE) --no-print-directory BUILD=$(BUILD_D) DESIGN=$(DESIGN_D) LEVEL=pbex_revd LEVEL_SETTINGS=$(SETTINGS_D) \
               LEVEL_FILES="$(FILES_D)" SIGNOFF_CFG=signoff/pbex_revd.toml SIGNOFF_RUN=pbex_revd EARLY_OUT=early_revd
 
-revd-synth: $(DESIGN_D)
-	$(REVD_MAKE) synth
+# revd-TARGET makes revision A's TARGET for revision D
+REVD_TARGETS := synth place_global place units-picture views views-readback views-figures equivalence \
+                check-placed check-floorplan early
 
-revd-place-global: $(DESIGN_D)
-	$(REVD_MAKE) place_global
+.PHONY: revd-source revd revd-sim signoff-revd ci-signoff-revd $(addprefix revd-,$(REVD_TARGETS))
 
-revd-place: $(DESIGN_D)
-	$(REVD_MAKE) place
+$(addprefix revd-,$(REVD_TARGETS)): revd-%: $(DESIGN_D)
+	$(REVD_MAKE) $*
 
 revd: $(DESIGN_D)
 	$(REVD_MAKE) gds
-
-revd-picture: $(DESIGN_D)
-	$(REVD_MAKE) units-picture
-
-revd-views: $(DESIGN_D)
-	$(REVD_MAKE) views
-
-revd-views-readback: $(DESIGN_D)
-	$(REVD_MAKE) views-readback
-
-revd-views-figures: $(DESIGN_D)
-	$(REVD_MAKE) views-figures
-
-revd-equivalence: $(DESIGN_D)
-	$(REVD_MAKE) equivalence
-
-revd-check-placed: $(DESIGN_D)
-	$(REVD_MAKE) check-placed
-
-revd-check-floorplan: $(DESIGN_D)
-	$(REVD_MAKE) check-floorplan
-
-early-revd: $(DESIGN_D)
-	$(REVD_MAKE) early
 
 # D's bench is revision C's, run on D's RTL
 revd-sim: $(DESIGN_D)
@@ -673,7 +645,7 @@ signoff-revd: revd-views
 
 # Each step runs even when an earlier one fails, and the last line counts them
 CI_STEPS := ci-signoff ci-signoff-revc ci-signoff-revd check-placed equivalence early early-revb early-revc check-floorplan \
-            revd-check-placed revd-equivalence early-revd revd-check-floorplan
+            revd-check-placed revd-equivalence revd-early revd-check-floorplan
 
 ci-signoff:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci

@@ -81,6 +81,18 @@ proc join_fence {inst} {
   }
 }
 
+# A new cell at (x, y) whose output pin drives the items' pins on a new net
+proc drive_items {cell name pin items x y} {
+  set inst [new_inst $cell $name $x $y]
+  set net [odb::dbNet_create $::block ${name}_net]
+  [$inst findITerm $pin] connect $net
+  foreach item $items {
+    [lindex $item 0] connect $net
+  }
+  join_fence $inst
+  return [list $inst $net]
+}
+
 # ============================================================================
 # Nets of the spares
 # ============================================================================
@@ -268,15 +280,18 @@ foreach {cell pin level} [list $tie_high_cell L_HI high $tie_low_cell L_LO low] 
     if {$net ne "NULL" && [llength [$net getBTerms]]} {
       continue
     }
-    set buffered 0
+    set to_port 0
     if {$net ne "NULL"} {
       foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
-          set buffered 1
+          set output [[[$iterm getInst] findITerm X] getNet]
+          if {$output ne "NULL" && [llength [$output getBTerms]]} {
+            set to_port 1
+          }
         }
       }
     }
-    if {$buffered} {
+    if {$to_port} {
       continue
     }
     incr tie_count_before
@@ -298,15 +313,8 @@ foreach {cell pin level} [list $tie_high_cell L_HI high $tie_low_cell L_LO low] 
 
   set index 0
   foreach group [split_groups $items $tie_fanout $tie_reach_dbu] {
-    lassign [group_centre $group] x y
-    set tie [new_inst $cell tie_${level}_$index $x $y]
-    set net [odb::dbNet_create $block tie_${level}_net_$index]
-    [$tie findITerm $pin] connect $net
-    foreach item $group {
-      [lindex $item 0] connect $net
-    }
+    lassign [drive_items $cell tie_${level}_$index $pin $group {*}[group_centre $group]] tie
     $tie setDoNotTouch 1
-    join_fence $tie
     incr index
   }
   set tie_count($level) $index
@@ -364,15 +372,9 @@ while {1} {
   set index 0
   foreach group $groups {
     lassign [group_centre $group] x y
-    set buffer [new_inst $buffer_cell reset_tree_${level}_$index $x $y]
-    set net [odb::dbNet_create $block reset_tree_${level}_net_$index]
-    [$buffer findITerm X] connect $net
-    foreach item $group {
-      [lindex $item 0] connect $net
-    }
+    lassign [drive_items $buffer_cell reset_tree_${level}_$index X $group $x $y] buffer net
     lappend tree_buffers $buffer
     lappend tree_nets $net
-    join_fence $buffer
     lappend next_items [list [$buffer findITerm A] $x $y]
     incr index
   }
@@ -383,6 +385,7 @@ while {1} {
     break
   }
 }
+
 # The synchronizer's bypass multiplexer drives one strong buffer beside it,
 # which drives the top of the tree
 set root_driver ""
@@ -391,17 +394,11 @@ foreach iterm [$reset_root getITerms] {
     set root_driver [$iterm getInst]
   }
 }
-lassign [$root_driver getLocation] x y
-set root_buffer [new_inst $reset_root_buffer reset_tree_root $x $y]
-set root_net [odb::dbNet_create $block reset_tree_root_net]
+lassign [drive_items $reset_root_buffer reset_tree_root X $items {*}[$root_driver getLocation]] root_buffer root_net
 [$root_buffer findITerm A] connect $reset_root
-[$root_buffer findITerm X] connect $root_net
-foreach item $items {
-  [lindex $item 0] connect $root_net
-}
 lappend tree_buffers $root_buffer
 lappend tree_nets $root_net
-join_fence $root_buffer
+
 # Repair leaves the tree as built
 foreach object [concat $tree_buffers $tree_nets [list $reset_root]] {
   $object setDoNotTouch 1

@@ -30,17 +30,16 @@ set utilization          62.0
 set layout_cell_area     45000.0
 
 # The west strip holds only the column writer (about 7,000 um2), so it gives
-# 20 um to the vertical channel, which the nets between the channels and the
-# north band cross
-set macro_west_strip     100.0
-set macro_column_gap     60.0
+# 40 um to the vertical channel, which the nets between the channels and the
+# north band cross. At 60 um the channel's top still overflowed.
+set macro_west_strip     80.0
+set macro_column_gap     80.0
 
-# Channel A also takes the nets that come down the vertical channel from the
-# north band, and at 150 um it overflowed there and at its east mouth. It is
-# made 10 um higher and channel B 20 um lower, which gives the north band
-# 10 um more.
+# Channel A also takes the nets that come down the vertical channel, and at
+# 150 um it overflowed at that junction and at its east mouth. It is made
+# 10 um higher and channel B 15 um lower, which gives the north band 5 um.
 set channel_a_height     160.0
-set channel_b_height     130.0
+set channel_b_height     135.0
 
 # ============================================================================
 # Pins
@@ -120,9 +119,9 @@ set level_steps {
 # ============================================================================
 
 # A tie cell drives at most the Liberty fanout limit of 8 pins, all within a
-# box of 40 um half-perimeter, so that its net is a short local route
+# box of 80 um half-perimeter, so that its net stays a local route
 set tie_fanout           8
-set tie_reach            40.0
+set tie_reach            80.0
 
 # ============================================================================
 # Core reset tree
@@ -141,12 +140,13 @@ set reset_root_buffer    sg13g2_buf_16
 # Spare cells
 # ============================================================================
 
-# One cluster of 16 cells, gates with their inputs tied low and one scan
+# One cluster of 17 cells, gates with their inputs tied low and one scan
 # flop, at each of 24 places over the regions, about 1% of the placed cells
 set spare_cluster {
   sg13g2_nand2_1    4
   sg13g2_nor2_1     4
   sg13g2_inv_1      4
+  sg13g2_a21oi_1    1
   sg13g2_mux2_1     1
   sg13g2_buf_1      2
   sg13g2_sdfrbpq_1  1

@@ -70,15 +70,16 @@ set pin_targets {
 }
 
 # Revision D: the chip's slot, its utilization fixed from its first routed
-# database, a narrower west strip that widens the vertical channel, and the
-# map bytes beside the sequencer and parser fence in the north band
+# database, a narrower west strip that widens the vertical channel, channels
+# of their own heights, and the map bytes beside the sequencer and parser
+# fence in the north band
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "pbex"}]
 if {$level eq "pbex_revd"} {
   set target_utilization   62.0
-  set target_west_strip    100.0
-  set target_column_gap    60.0
+  set target_west_strip    80.0
+  set target_column_gap    80.0
   set target_channel_a     160.0
-  set target_channel_b     130.0
+  set target_channel_b     135.0
   set index [expr {[lsearch -exact $pin_targets map_*] + 2}]
   set pin_targets [lreplace $pin_targets $index $index {0.75 1.00}]
 }

@@ -62,23 +62,64 @@ lassign [worst_path max] recovery_slack endpoint cells
 lassign [worst_path min] removal_slack
 
 # ============================================================================
-# Tree built by the flow
+# Buffers on the core reset
 # ============================================================================
 
-set tree_buffers 0
-set widest 0
+# The tree starts at the output of the synchronizer's bypass multiplexer,
+# which the second stage of u_core_reset drives beside its scan path
+set stage ""
 foreach inst [$block getInsts] {
-  if {![string match reset_tree_* [$inst getName]]} {
-    continue
-  }
-  incr tree_buffers
-  set net [[$inst findITerm X] getNet]
-  if {$net ne "NULL"} {
-    set widest [expr {max($widest, [llength [$net getITerms]] - 1)}]
+  if {[regexp {^u_core_reset\.stages\\?\[1} [$inst getName]]} {
+    set stage $inst
   }
 }
-puts [format "worst recovery at %s, %d cells on the path; tree buffers %d, widest fanout %d" \
-  $endpoint $cells $tree_buffers $widest]
+if {$stage eq ""} {
+  give_up $check "no second stage of u_core_reset"
+}
+set root ""
+foreach iterm [[[$stage findITerm Q] getNet] getITerms] {
+  if {[$iterm isInputSignal] && [string match *mux2* [[[$iterm getInst] getMaster] getName]]} {
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal]} {
+        set root [$output getNet]
+      }
+    }
+  }
+}
+if {$root eq ""} {
+  give_up $check "no multiplexer after u_core_reset"
+}
+
+set tree_buffers 0
+set tree_area 0.0
+set widest 0
+set depth 0
+set front [list $root]
+while {[llength $front]} {
+  set next [list]
+  foreach net $front {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        incr tree_buffers
+        set tree_area [expr {$tree_area + [master_area [$inst getMaster]]}]
+        lappend next [[$inst findITerm X] getNet]
+      }
+    }
+    set widest [expr {max($widest, $loads)}]
+  }
+  if {[llength $next]} {
+    incr depth
+  }
+  set front $next
+}
+puts [format "worst recovery at %s, %d cells on the path; reset tree %d buffers (%.0f um2) in %d levels, widest fanout %d" \
+  $endpoint $cells $tree_buffers $tree_area $depth $widest]
 
 # ============================================================================
 # Verdict
