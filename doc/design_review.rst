@@ -259,7 +259,13 @@ or in a run record.
      - Detailed routing ends with no violation; described in implementation section 3.2
    * - W-12
      - Revision B's worst hold with its 60 ps of uncertainty is 19 ps, in shift mode from ``scan_in[7]`` to the first flop of the AXI chain; the flow repairs hold in the functional mode alone, so shift-mode port paths keep what placement gives them
-     - Met at sign-off. Revision C's stage repairs hold in shift mode as well
+     - Met at sign-off. Revision C's stage repairs hold in shift mode as well, and so does revision D's flow
+   * - W-13
+     - The four-state reset run on a routed netlist, with the kit's cell models, reports ``eq_ready`` unknown from checked cycle 33, on revision C's netlist and on revision D's alike, where the same run on the RTL of either passes
+     - The cause was not traced. The project's four-state check runs on the RTL, and sign-off simulates every netlist from random starts
+   * - W-14
+     - Revision D's global routing keeps revision A's reserve but ends over it on a few edges at the east mouths of the channels and at the top of the vertical channel (figures in ``runs/20261221-revd.rst``)
+     - Detailed routing ends with no violation
 
 6. Review of revision C
 =======================
@@ -319,3 +325,52 @@ below. They stay weaknesses of A and B.
      - The frame ends and counts in FRAMES
      - Revision C bench, ``test=resets``
 
+
+7. Review of revision D
+=======================
+
+The plan's section on revision D was reviewed as first written, with a slot of
+3,050,000 um2, by two reviewers who had the requirements, the plan and the
+released project. The plan was then changed as below. The status is that of
+run 20261221-revd (``runs/20261221-revd.rst``).
+
+.. list-table:: Review of revision D
+   :header-rows: 1
+   :widths: 6 7 30 27 20 10
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - RD-1
+     - Serious
+     - At 3,050,000 um2 the sequencer and parser fence drawn as in revision A shrinks from 0.541 to 0.248 mm2 against 0.20 to 0.23 mm2 of cells (81 to 90% full), and the east strip is about 59% full, where a fence at 55% needed 3,500 repair buffers and missed recovery by 3.7 ns
+     - A slot of 3,200,000 um2; each fence sized from D's first synthesis at no more than 45% fill; the sequencer fence spans the north band west of the burst table; the channels give height where routing allows; the slot step timed on D's first placement
+     - D's placement record: fence fill and the sequencer's step slack after detailed placement (implementation notes section 8.2); the run that signs D off
+     - Passed
+   * - RD-2
+     - Serious
+     - (0.67 + 1.25) mm2 in a 2.97 mm2 core is 64.7%, and the project's utilization and floorplan checks hold 53% within 1.5 points, so they fail D on every run
+     - D's target is 62% within 1.5 points, and the checks read the target of the level that they judge
+     - ``make utilization`` and ``make check-floorplan`` on all four levels in ``make signoff`` and CI
+     - Passed
+   * - RD-3
+     - Serious
+     - If the packer's whole beat, skid and output registers lose their reset, ``llr_burst`` and ``llr_last`` are unknown until the first beat, and the four-state reset run fails for good
+     - Only the 144 data bits lose their reset; the tag and last fields keep it
+     - Four-state reset run on D's RTL (``make xprop``), and sign-off's gate-level runs of the bench from random starts on D's netlists. The four-state run on a routed netlist reports ``eq_ready`` unknown from checked cycle 33 on revision C's netlist and on D's alike; its cause was not traced, so the netlist run is not counted (W-13)
+     - Passed on RTL
+   * - RD-4
+     - Serious
+     - A spare flop on a tied clock stops scan stitching, fails the chain and scan-enable checks if left out of the chains, never shifts if stitched, and cannot be used later without a new clock sink
+     - Each spare flop is clocked from the core tree, takes ``scan_en`` and the control reset, and is stitched into its region's chain with D tied
+     - Scan shift run through every chain and the clock-tree script on D's layout, and ``make spares``
+     - Passed
+   * - RD-5
+     - Minor
+     - The plan gave revision A's worst path as the reset, where its worst setup path is ``eq_symbol_start`` to ``eq_ready`` at +0.431 ns and its recovery slack was not recorded
+     - Revision A's recovery slack is read again from the same run as D's, and D's target is at least 2 ns at the slow corner
+     - ``make reset-tree`` on revisions A and D in run 20261221-revd
+     - Passed

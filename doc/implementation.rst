@@ -325,3 +325,278 @@ shift-mode hold a few more, which gives about 0.87%. The goal on added, resized
 and moved cells is 1.0%, which leaves 56 cells in hand. Run 20261221-revc
 added 367 cells (0.87%): the 333, 33 buffers for slew and fanout and one hold
 buffer on a shift path. No cell of revision B was resized, moved or removed.
+
+8. Revision D
+=============
+
+Revision D carries revision C's function into a smaller chip. It is built
+again from RTL in the chip's slot, under ``signoff/pbex_revd.toml`` with
+revision B's limits from the first run. Its RTL is the frozen RTL with
+``eco/revc.patch`` and then ``revd/revd.patch`` applied to a copy in
+``build/pbex_revd/source``, so it is judged by revision C's testbench. The
+stages are revision A's scripts run in ``build/pbex_revd`` with
+``flow/settings_revd.tcl`` read after ``flow/settings.tcl``. Two steps of its
+own run inside them: ``flow/revd_place_global.tcl`` after global placement
+and ``flow/revd_shift_hold.tcl`` in the routed repair. Revisions A, B and C
+are built exactly as before.
+
+8.1 Outline
+-----------
+
+The chip gives the block at most 3,200,000 um2 at 1.6:1 with revision A's pin
+sides and order. 368 rows of 4,637 sites give the outline below.
+
+.. table:: Outline of revision D
+
+   ==========  ===========================  ================
+   Item        Size (um)                    Area (um2)
+   ==========  ===========================  ================
+   Die         2,245.92 x 1,413.72          3,175,097
+   Core        2,225.76 x 1,391.04          3,096,121
+   ==========  ===========================  ================
+
+The macros take 1,251,308 um2, 40% of the core, so the outline is reached by
+utilization. The synthesized cells after the scan swap are 622,219 um2 and the
+tree, hold and repair cells were expected at about 45,000 um2, which gives
+62.0%. D's utilization target is therefore 62% within 1.5 points, which is a
+standard-cell area of 621,800 to 714,700 um2. The first routed database
+reached 62.27%, so the outline was fixed there, and the layout of run
+20261221-revd has 62.09%. The goal on standard-cell area is 680,000 um2:
+revision A's 698,199 um2, less the recovery of section 8.3 that the plan
+expected (about 38,000 um2), plus the spares (about 4,500 um2) and an
+allowance of about 15,000 um2 for the tree and repair of the denser layout.
+Both goals stand in ``signoff/pbex_revd.toml``.
+
+8.2 Floorplan and fences
+------------------------
+
+The column array keeps revision A's two macro columns and four rows. The west
+strip is 80 um, since it holds only the column writer (about 7,000 um2), and
+the vertical channel is 80 um, 40 um wider than in revision A. Channel A is
+160 um and channel B 135 um (133.74 um on the row grid). Channel A also takes
+the nets that come down the vertical channel from the north band, and at
+150 um each the global routes overflowed at channel A's junction with the
+vertical channel. The top of the array stands at y = 1,102.32 um, so the north
+band is 300 um high. The trials that led to these sizes are listed in
+``runs/20261221-revd.rst``.
+
+Each fence is sized from the cells of its units after the scan swap. The
+sequencer and parser fence takes the band under the burst table as far east as
+the lane select's strip, and the band beside the table, and reaches west over
+the array until it is 45% full. The corner east of the strip and under the
+burst table is left to the packer and the demappers. The lane select keeps
+revision A's strip of 150 um, since at 100 um its pins crowded the channels'
+east mouths, where all read data leaves. The table gives the fill of each fence
+on run 20261221-revd.
+
+.. table:: Fence fill after the scan swap
+
+   ===========  ==================  ============  ======
+   Fence        Units               Cells (um2)   Fill
+   ===========  ==================  ============  ======
+   sequencer    map parser, slot    222,137       45.0%
+                sequencer
+   lanes        lane select         18,374        11.3%
+   ===========  ==================  ============  ======
+
+The sequencer's one-cycle step was timed on D's first detailed placement. Its
+worst register-to-register path ended at ``frame_abort`` with 1.18 ns of
+slack, where revision A's first placement left 0.92 ns
+(``3_2_place.sequencer.rpt``), so the split was kept. On the final floorplan
+the step's worst path ends at ``pre_owner[3]`` with 1.52 ns.
+
+The demappers, the packer and the permutation engines stay unfenced. They fill
+the east region and spread into both channels, so the placement density is
+0.65 against revision A's 0.55, which keeps more of them east. Global routing
+also counts Metal1, which detailed routing uses on every level. With revision
+A's reserve and Metal2 to Metal5 alone, the channels overflowed by 48 to 281
+tracks in the trials. The final floorplan leaves one track over on one edge
+after repair, at the north edge of channel B beside the lane select's strip,
+and detailed routing ends with no violation.
+
+8.3 Area recovery
+-----------------
+
+Standard-cell area is recovered where revision A spends it without need. The
+table compares the routed layouts of revision A (run 20261221-revc) and
+revision D (run 20261221-revd).
+
+.. table:: Area by item, revision A against revision D
+
+   ==========================  ===============================  ===============================  ==========
+   Item                        Revision A                       Revision D                       Change
+                                                                                                 (um2)
+   ==========================  ===============================  ===============================  ==========
+   Scan flops of the design    5,218 with QN, 360,815 um2       5,218 without QN, 332,102 um2    -28,713
+   Tie cells                   1,944, 14,109 um2                1,059, 7,686 um2                 -6,423
+   Lane 1's FUSC mapping       in the netlist                   removed; synthesis of C and D    -3,199
+                                                                517,555 and 514,356 um2
+   Core reset buffers          1,218 in 27 levels, 10,349 um2   585 in 4 levels, 10,743 um2      +394
+   Spares                      none                             408 cells, 4,442 um2             +4,442
+   All standard cells          698,199 um2                      671,132 um2                      -27,067
+   ==========================  ===============================  ===============================  ==========
+
+The reset buffers are counted by ``scripts/reset_tree.tcl`` from the
+synchronizer's multiplexer through every buffer. No flop of revision D uses
+QN, so every scan flop is ``sg13g2_sdfrbpq_1`` or ``_2``. The tie cells in
+revision D also drive the 2,452 reset pins that lost their reset and the
+spares' inputs. Left at one a pin, as the floorplan makes them, there would
+be 4,400. The reset tree's area is about that of revision A's repair buffers,
+but its depth falls from 27 cells to 4, which is what the recovery target
+asks.
+
+8.4 Registers without reset
+---------------------------
+
+Data registers whose contents are written before every read after reset lose
+their reset, and their reset pins are tied inactive through the shared tie
+cells, since the kit has no scan flop without reset. Control registers keep
+it, and so do the tag and last fields of the packer's beat, skid and output
+registers, so that ``llr_burst`` and ``llr_last`` are known from reset on. The
+table lists each register with the write that precedes every read of it. ``l``
+is the lane, ``c`` the column, ``b`` the bank and ``e`` the skid entry. Every
+valid named is reset by the core reset, and each register keeps the clock gate
+that it had in revision C. The registers hold 2,452 bits.
+
+
+.. table:: Registers without reset in revision D
+
+   =================================================  =======  ============================================  ============================================
+   Register                                           Bits     Written by                                    Read only when
+   =================================================  =======  ============================================  ============================================
+   ``g_lane[l].u_permutation.row_n``                  7 x 2    Stage 1, at every edge of the lane's          row_valid (reset) is high: stage 2 loads
+                                                               permutation gate (advance with any of its     block from it at every gate edge, but block
+                                                               valids); the edge that raises row_valid from  counts only with block_valid, which copies
+                                                               a valid step loads that step's row            row_valid
+   ``g_lane[l].u_permutation.row_offset``             4 x 2    With row_n: the valid step's offset (AMC:     As row_n
+                                                               data position) at the edge that raises
+                                                               row_valid
+   ``g_lane[l].u_permutation.row_shift``              6 x 2    With row_n: the renumbering shift of the      As row_n (PUSC physical cluster in stage 2)
+                                                               valid step's zone at the edge that raises
+                                                               row_valid
+   ``g_lane[l].u_permutation.block``                  7 x 2    Stage 2, at every gate edge; the edge that    block_valid (reset) is high: rd_bin counts
+                                                               raises block_valid loads it from a row with   only with rd_valid, which copies block_valid
+                                                               row_valid
+   ``g_lane[l].u_permutation.block_position``         4 x 2    With block, at the edge that raises           As block
+                                                               block_valid
+   ``g_lane[l].u_permutation.rd_bin``                 10 x 2   Stage 3, at every gate edge; the edge that    rd_valid (reset) is high: the column memory
+                                                               raises rd_valid loads the bin of a block      ANDs every use of rd_bin (SRAM enable and
+                                                               with block_valid                              address) with rd_valid, of its copy
+                                                                                                             read_bank (capture gate) with read_valid,
+                                                                                                             and select_bank (lane mux) feeds only the
+                                                                                                             lane register loaded with select_valid
+   ``u_column_memory.g_column[c].g_bank[b].capture``  64 x 8   Capture gate (advance, and read_valid of a    select_valid of that lane (reset) is high
+                                                               lane that read column c, bank b), from the    with select_column c and select_bank b: the
+                                                               SRAM word that lane's read returns            edge that loads the capture also copies
+                                                                                                             read_valid, column and bank into select_*,
+                                                                                                             and no two lanes read one column
+   ``u_column_memory.g_lane[l].data``                 64 x 2   Lane gate (advance and select_valid[l]),      lane_valid[l] (reset) is high: it copies
+                                                               from the selected capture                     select_valid[l] at the same edge; the
+                                                                                                             demapper counts its input only with in_valid
+                                                                                                             = lane_valid[l]
+   ``g_lane[l].u_soft_demapper.scale``                34 x 2   Stage 1, at every edge of the lane's          scale_valid (reset) is high: stage 2 loads
+                                                               demapper gate (advance with in_valid or a     from it at every gate edge, but that counts
+                                                               stage valid); the edge that raises            only with product_valid, which copies
+                                                               scale_valid loads it from valid lane data     scale_valid
+   ``g_lane[l].u_soft_demapper.component_magnitude``  48 x 2   With scale, at the edge that raises           As scale
+                                                               scale_valid
+   ``g_lane[l].u_soft_demapper.component_negative``   4 x 2    With scale, at the edge that raises           As scale
+                                                               scale_valid
+   ``g_lane[l].u_soft_demapper.product``              112 x 2  Stage 2, at every demapper gate edge; the     product_valid (reset) is high: out_llr
+                                                               edge that raises product_valid loads it from  counts only with out_valid, which copies
+                                                               stage-1 data with scale_valid                 product_valid
+   ``g_lane[l].u_soft_demapper.product_negative``     4 x 2    With product, at the edge that raises         As product
+                                                               product_valid
+   ``g_lane[l].u_soft_demapper.inner_threshold``      54 x 2   With product, at the edge that raises         As product
+                                                               product_valid
+   ``g_lane[l].u_soft_demapper.low_threshold``        54 x 2   With product, at the edge that raises         As product
+                                                               product_valid
+   ``g_lane[l].u_soft_demapper.high_threshold``       54 x 2   With product, at the edge that raises         As product
+                                                               product_valid
+   ``g_lane[l].u_soft_demapper.out_llr``              72 x 2   Stage 3, at every demapper gate edge; the     out_valid = llr_lane_valid[l] (reset) is
+                                                               edge that raises out_valid loads the LLRs of  high: the packer counts a lane's pairs only
+                                                               a product with product_valid                  with it, and pairs of a lane without it land
+                                                                                                             past the step's pairs, so they never reach a
+                                                                                                             completed beat
+   ``u_llr_packer.beat_data``                         144      Beat gate (advance, step_valid and            beat_valid (reset) is high: the skid and the
+                                                               complete), with the merged beat, at the edge  output register take it only with
+                                                               that raises beat_valid                        beat_leaves = advance and beat_valid
+   ``u_llr_packer.g_skid[e].held_data``               144 x 4  Entry gate (skid_push with write_pointer e),  skid_count (reset) is not zero and
+                                                               from beat_data of a leaving beat              read_pointer is e: the output register takes
+                                                                                                             skid[read_pointer] only when the skid is not
+                                                                                                             empty
+   ``u_llr_packer.output_data``                       144      Output gate (output_load), from the leaving   llr_valid (reset) is high: llr_data is
+                                                               beat or the skid's oldest entry; drives       undefined while llr_valid is low, and
+                                                               llr_data                                      unknown from reset to the first beat
+   =================================================  =======  ============================================  ============================================
+
+The RTL's four-state reset run passes on revision D's RTL, and revision C's
+bench passes on it in all 12 runs.
+
+8.5 Tie cells
+-------------
+
+After global placement every tie load is taken from its tie cell and the loads
+of each level are split in halves across the longer side of their box until
+each group has at most 8 pins within 80 um of half-perimeter. Each group gets
+one tie cell at its centre. The fanout bound is the Liberty limit of 8, which
+sign-off holds on every net. The distance bound keeps each tie net a local
+route of about 80 um at most, so that tie nets take no long tracks in the
+channels. At 40 um the step left 1,492 tie cells. A tie cell that drives a port, or a buffer
+on the way to one, stays as it is, so that scan stitching can take the
+``scan_out`` ports from it. The step gave 658 tie-high cells for 3,044 pins and
+381 tie-low cells for 2,028 pins (``3_1_ties.rpt``), and repair added 20 more
+for single pins, so the routed layout has 1,059.
+
+8.6 Core reset tree
+-------------------
+
+The core reset is released by the same ``reset_sync`` as in revision C, so
+every port sees reset end on the same edge. After global placement the
+buffers that placement put on its net are removed, and its 2,731 loads (the
+spare flops included) are split in halves across the longer side of their box
+until each group has at most 8 pins. A ``sg13g2_buf_4`` at each group's centre
+drives it, and the buffers are grouped again in the same way with
+``sg13g2_buf_16`` until at most 8 remain, which one ``sg13g2_buf_16`` beside
+the synchronizer drives. The tree has 512, 64 and 8 buffers and its root, and
+it is left out of repair. The worst recovery path passes the synchronizer's
+bypass multiplexer and four tree buffers. The goal of at least 2 ns of
+recovery slack at the slow corner stands in ``signoff/pbex_revd.toml`` and is
+read by ``scripts/reset_tree.tcl``.
+
+.. table:: Core reset recovery at the slow corner, sign-off parasitics
+
+   ==========  ============  ===========================  ==================
+   Revision    Recovery      Cells after the synchronizer  Removal
+   ==========  ============  ===========================  ==================
+   A           +1.086 ns     27                           +0.971 ns
+   D           +4.926 ns     5                            +0.515 ns
+   ==========  ============  ===========================  ==================
+
+8.7 Spares
+----------
+
+About 1% of the cells are spares for the metal-only ECO that follows
+release 2.0. Each of 24 places holds four ``sg13g2_nand2_1``, four
+``sg13g2_nor2_1``, four ``sg13g2_inv_1``, one ``sg13g2_a21oi_1``, one
+``sg13g2_mux2_1``, two ``sg13g2_buf_1`` and one ``sg13g2_sdfrbpq_1``, 408
+cells in all (1.00% of the placed cells). The places are spread along each region: four in the west
+strip, four in each channel, five in the north band, five in the east region
+and two in the lane select's strip, and a place inside a fence joins it. The
+gates' inputs are tied low and they are kept out of repair. A spare flop is
+clocked from the core clock and gets a leaf of the tree when the tree is
+built, takes ``scan_en`` and the core reset tree, has its D input tied low and
+is stitched into the chain of its place. It counts as a sink in the clock
+figures. ``make spares`` checks the connections and writes every spare's site
+to ``spares.txt`` beside the final DEF, and the goals on the share and the
+places stand in ``signoff/pbex_revd.toml``.
+
+8.8 Hold in both modes
+----------------------
+
+Revision A's stages repair hold in functional mode only. In revision D the
+routed repair also reads the shift constraints, with the functional
+exceptions on the scan and reset ports taken back, repairs hold down to a
+margin of 50 ps, and reads the functional constraints again. On run
+20261221-revd the worst shift hold at that point was +0.055 ns, so no cell was
+added (``5_route.shift_hold.rpt``).

@@ -199,8 +199,8 @@ Memory test is not part of this block. Each SRAM's BIST port is tied inactive,
 its ``A_DLY`` pin is tied high as the macro's datasheet asks, and its byte
 masks are tied to all ones.
 
-7. Revisions A, B and C
-=======================
+7. Revisions A to D
+===================
 
 Revision B is a timing ECO on revision A's routed database. It holds revision
 A's RTL, netlist logic, clock-tree topology, macros, pins, pin order and
@@ -240,3 +240,40 @@ patterns are its own.
    Chain 1 length              737               737               738
    ==========================  ================  ================  =======================
 
+Revision D carries revision C's function for a smaller chip and is built
+again from RTL, so it shares no layout, netlist or view with the other
+revisions. Its ports, port budgets, clocks, function, throughput and
+latencies are revision C's, and its limits are revision B's. The chip must
+take the items below into account.
+
+.. table:: What differs in revision D
+
+   ==========================  ====================================================
+   Item                        Revision D
+   ==========================  ====================================================
+   Die                         2,245.92 x 1,413.72 um (3,175,097 um2), core
+                               2,225.76 x 1,391.04 um
+   Pins                        Revision A's sides and order. The positions along
+                               each edge scale with the die, and the ``map_``
+                               pins stand at 0.88 of the east edge's height,
+                               beside the sequencer and parser, where revision A
+                               has them at 0.75. ``pbex.pins.txt`` of revision D
+                               gives every position
+   Supplies                    The same TopMetal1 straps and pitch, over the
+                               smaller die
+   ``llr_data`` after reset    Unknown until the first beat, since its bits and
+                               the data registers of the gather path have no
+                               reset. ``llr_valid``, ``llr_burst``, ``llr_last``
+                               and every other output are reset as in revision C
+   Lane 1                      No FUSC mapping, as no schedule gives it a FUSC
+                               row; no port sees a difference
+   Scan                        Scan flops without QN, eight chains of 741, 741,
+                               741, 740, 741, 741, 740 and 57 flops, the 24
+                               spare flops included
+   Spares                      408 cells in 24 places for a metal-only ECO; their
+                               sites are listed in ``spares.txt`` beside the
+                               final DEF
+   ==========================  ====================================================
+
+Software, registers and test patterns follow revision C, except that scan
+patterns must be generated for revision D's own chains.

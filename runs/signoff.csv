@@ -43,3 +43,17 @@ pbex_revc,setup_slack_ns,0.431299
 pbex_revc,synth_cells,33128
 pbex_revc,timed_endpoints,32980
 pbex_revc,wire_length_um,3.55583e+06
+pbex_revd,bench_drain_cycles,720
+pbex_revd,cell_area_um2,671132
+pbex_revd,core_area_um2,3.09612e+06
+pbex_revd,die_area_um2,3.1751e+06
+pbex_revd,excepted_endpoints,48
+pbex_revd,exceptions,12
+pbex_revd,hold_slack_ns,0.054062
+pbex_revd,max_delays_ns,8.1169
+pbex_revd,period_ns,8.1169
+pbex_revd,power_mw,38.3965
+pbex_revd,setup_slack_ns,0.409786
+pbex_revd,synth_cells,32816
+pbex_revd,timed_endpoints,28164
+pbex_revd,wire_length_um,3.47854e+06
