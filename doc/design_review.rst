@@ -10,10 +10,10 @@ requirements and the plan, and a second time by reading the plan against the
 requirements. Each finding below is a failing case that was shown on the plan,
 with its fix and the test or run that covers it. Bench runs are named by their
 plusargs (``test=NAME``) in the testbench. The status column gives the result on
-the current design: the bench runs and sign-off checks of run 20261221-revc,
-which rebuilt revisions A and B equal to run 20261220-regions and built
-revision C, and the project's own scripts on those routed databases
-(``runs/20261221-revc.rst``).
+the current design: the bench runs and sign-off checks of run 20261221-revd,
+which rebuilt revisions A, B and C equal to run 20261221-revc and built
+revision D, and the project's own scripts on those routed databases
+(``runs/20261221-revd.rst``).
 
 2. First review
 ===============
@@ -235,13 +235,13 @@ or in a run record.
      - Frames end well before symbol 255; such a frame waits until the next frame start cuts it
    * - W-4
      - Four drawn mutants survive (26 of 30 caught). Lane 1's FUSC path is never valid, and the owner-table entries are read only where the row's own build wrote them, so no port shows a table that kept its contents through a reset
-     - The argument is given in ``runs/20261220-regions.rst``
+     - The argument is given in ``runs/20261220-regions.rst``. In revision D the two lane 1 mutants are gone with the mapping, and 28 of 30 are caught; both survivors are the owner-table reset of bank 1, drawn twice
    * - W-5
      - A row with few slots followed by a row of many rectangles leaves a gap while the owner table is built from the burst table
      - Throughput is stated for full PUSC rows, which meet 720 cycles
    * - W-6
      - Lane 1's permutation engine holds the FUSC mapping, which the gather schedule never uses because FUSC rows run on lane 0 alone; the mutant report shows it
-     - Left as frozen at RTL freeze; removing it is a candidate for the next RTL change, with a full rebuild and sign-off
+     - Left as frozen at RTL freeze in revisions A to C. Revision D removes it, and an assertion fires if lane 1 is given a FUSC step
    * - W-7
      - A map message that is open when a frame starts is dropped whole, and any message that begins from the second edge after the frame start is taken as the FCH, a late reply to the frame before included
      - Stated in specification section 4.1 and checked in the aborts run; changed in revision C (section 6), stays a weakness of A and B

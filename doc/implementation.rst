@@ -399,11 +399,11 @@ on run 20261221-revd.
    lanes        lane select         18,374        11.3%
    ===========  ==================  ============  ======
 
-The sequencer's one-cycle step was timed on D's first detailed placement. Its
-worst register-to-register path ended at ``frame_abort`` with 1.18 ns of
-slack, where revision A's first placement left 0.92 ns
-(``3_2_place.sequencer.rpt``), so the split was kept. On the final floorplan
-the step's worst path ends at ``pre_owner[3]`` with 1.52 ns.
+The sequencer's one-cycle step was timed on D's first detailed placements.
+Their worst register-to-register paths kept 1.18 to 1.21 ns of slack, where
+revision A's first placement left 0.92 ns (``3_2_place.sequencer.rpt``), so
+the split was kept. On the final floorplan the step's worst path ends at
+``pre_owner[3]`` with 1.52 ns.
 
 The demappers, the packer and the permutation engines stay unfenced. They fill
 the east region and spread into both channels, so the placement density is

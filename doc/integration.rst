@@ -102,7 +102,7 @@ in full.
 ---------
 
 The block is delivered as the files below, made for each revision by
-``make views``, ``make revb-views`` and ``make revc-views``. The timing and IR figures of each
+``make views``, ``make revb-views``, ``make revc-views`` and ``make revd-views``. The timing and IR figures of each
 revision are in ``timing-summary.txt`` and ``ir-summary.txt`` of its run folder.
 
 .. table:: Hand-off views
@@ -125,7 +125,8 @@ propagated clocks. Their clock-to-output arcs hold delays before derating,
 while their setup and hold arcs already include the block's 5% derates, so
 the chip's own cell derates complete them. Timed so, they agree with flat
 timing of the layout within 47 ps at the ports compared (46 ps in revisions A
-and B, 47 ps in revision C, read late at ``eq_ready`` at the slow corner). The bound on
+and B, 47 ps in revision C, read late at ``eq_ready`` at the slow corner, and
+38 ps in revision D). The bound on
 ``scan_out`` in functional mode is set with ``-to`` and is not in the views.
 
 The typical SPEF is extracted with the kit's nominal rules. The slow and fast
@@ -137,11 +138,12 @@ it must be read with the netlist ``pbex.v``.
 5.2 Outline and pins
 --------------------
 
-The die is 2,447.04 by 1,538.46 um, the same for all revisions. Its 364 signal
+The die is 2,447.04 by 1,538.46 um, the same for revisions A to C, and
+revision D's smaller die is given in section 7. Its 364 signal
 pins stand on three edges, on Metal2 along the north edge and on Metal3 along
 the east and west edges, two tracks apart. ``pbex.pins.txt`` lists them by
-edge in order with their positions, and revisions B and C keep revision A's
-pins and order exactly.
+edge in order with their positions. Revisions B and C keep revision A's pins
+and order exactly, and revision D keeps their edges and order.
 
 .. table:: Pin edges
 
@@ -168,7 +170,8 @@ the straps from above along their length. The static IR-drop limit of 3% a rail
 is shared between the block and the chip. The block's own drop with ideal
 supplies on the straps is 1.98 mV (0.165%) on ``VDD`` and 1.38 mV on ``VSS`` in revision A and
 the same within 0.01 mV in revision B, which leaves about 2.8% to the chip's
-grid.
+grid. Revision D's drop is 1.74 mV on ``VDD`` and 2.71 mV (0.23%) on ``VSS``
+(run 20261221-revd).
 
 6. Test
 =======

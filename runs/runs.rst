@@ -34,6 +34,27 @@ Overflow is that of global routing, in tracks. Runs 20261220-route and
 20261220-revb routed with no reserve, and the regions runs with 30% on Metal2
 and Metal3 and 15% above.
 
+.. table:: Runs of revision D
+
+   =========================  ========  ===========  =========  =========  ========  ==========  =======  ===========  =====================================
+   Run                        Commit    Stage        WNS (ns)   TNS (ns)   Hold      Overflow    DRC      Area (um2)   Record
+   =========================  ========  ===========  =========  =========  ========  ==========  =======  ===========  =====================================
+   20261221-revd-first        none      grt          +0.055     0          n/a       281 (grt)   n/a      n/a          ``20261221-revd.rst``, section 3
+   20261221-revd-trials       none      grt          see rec.   0          n/a       1 to 1,908  n/a      n/a          ``20261221-revd.rst``, section 3
+   20261221-revd-e9           436fa20   sign-off     +0.229     0          +0.070    16 (grt)    0        676,580      ``20261221-revd.rst``, section 3
+   20261221-revd              9a3a555   sign-off     +0.410     0          +0.054    1 (grt)     0        671,132      ``20261221-revd.rst``
+   =========================  ========  ===========  =========  =========  ========  ==========  =======  ===========  =====================================
+
+Revision D is judged like revision B. Run 20261221-revd-first was revision
+A's floorplan in D's outline, and the trials of section 3 of the record each
+changed one cause of its overflow. Their settings were kept beside the build
+and not committed: the trials up to e9 ran before the commit of e9's
+settings, and the later ones changed one setting of commit 436fa20. Run 20261221-revd-e9 was the first whole sign-off of
+revision D, on the settings of trial e9, and passed; it fixed the outline and
+the utilization target. Its figures were recorded and then renewed by run
+20261221-revd, which also rebuilt revisions A, B and C equal to run
+20261221-revc.
+
 Run 20261220-handoff wrote, read back and timed the hand-off views of both
 revisions of run 20261220-regions (``20261220-handoff.rst``).
 

@@ -9,88 +9,112 @@ and sends them to the decoder in 144-bit beats tagged with their burst. It is
 implemented flat in IHP SG13G2 at 123.2 MHz with nine SRAM macros. Revision A is
 the base design, revision B is a timing-ECO stepping on revision A's routed
 database, and revision C is a functional ECO on revision B's routed database
-that rejects DL-MAPs whose rectangles share a slot or cover the FCH.
+that rejects DL-MAPs whose rectangles share a slot or cover the FCH. Revision D
+carries revision C's function into a smaller chip: it is built again from RTL
+in a die of 3,175,097 um2, 16% smaller than revision A's, with standard-cell
+area recovered and spare cells for a later metal-only change.
 
-![Routed layout of revision A, run 20261220-regions](runs/20261220-regions/layout.png)
+![Routed layout of revision D, run 20261221-revd](runs/20261221-revd/layout.png)
 
-The picture shows the eight column SRAMs in two macro columns and four rows
-in the west and centre, the burst table in the north-east corner above the
-slot sequencer, the lane select in a strip east of the array, and the read
-buses that run from the two channels to it.
+The picture shows revision D: the eight column SRAMs in two macro columns and
+four rows in the west and centre, the burst table in the north-east corner,
+the sequencer and parser above the array, the lane select in a strip east of
+the array with the packer and demappers beside it, and the read buses that
+run along the two channels.
 
 ## Targets and results
 
-The figures below come from run 20261221-revc: one `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit f51eea0, which rebuilt
-all three revisions and recorded `runs/signoff.csv` (`runs/20261221-revc.rst`).
-Revisions A and B came out byte for byte equal to the layouts of release 1.0
-(run 20261220-regions, code of commit a005c24). (o) marks the project's own
+The figures below come from run 20261221-revd: one `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit 9a3a555, which rebuilt
+all four revisions and recorded `runs/signoff.csv` (`runs/20261221-revd.rst`).
+Revisions A, B and C came out byte for byte equal to the layouts of release
+1.1 (run 20261221-revc, code of commit f51eea0). (o) marks the project's own
 scripts. Placed cells include the scan flops, the clock trees, hold and port
-buffers and the tie cells of the macros' unused pins.
+buffers and the tie cells.
 
-| Target | Limit (A; B and C where they differ) | Revision A | Revision B | Revision C | Source |
-|---|---|---|---|---|---|
-| Core clock, setup | 123.2 MHz (8.1169 ns), 250 ps uncertainty | WNS +0.431 ns | WNS +0.431 ns | WNS +0.431 ns | sign-off slack |
-| AXI clock | 61.6 MHz, synchronous 2:1 | met | met | met | sign-off slack |
-| Hold | 40 ps; B, C 60 ps uncertainty, both corners | WNS +0.039 ns | WNS +0.019 ns | WNS +0.052 ns | sign-off slack |
-| Max transition | 1.5 ns; B, C 1.0 ns | met | met, worst 0.785 ns | met, worst 0.785 ns | sign-off electrical |
-| Core insertion delay (o) | 2.7 ns | 2.315 ns slow, 1.006 ns fast | 2.315 ns slow, 1.006 ns fast | 2.319 ns slow, 1.008 ns fast | `make clock-tree` |
-| Core skew (o) | 0.6 ns | 0.502 ns slow, 0.266 ns fast | 0.497 ns slow, 0.268 ns fast | 0.500 ns slow, 0.269 ns fast | `make clock-tree` |
-| Port delays | eq 3.2, map 4.1, llr 4.1, AXI 7.3 ns | met | met | met | sign-off slack, sdc |
-| Hold-buffer area (o) | under 10% of cell area | 0.84% | 0.85% | 0.85% | `make hold-buffers` |
-| Utilization (o) | 53% | 53.00% | 53.04% | 53.13% | `make utilization` |
-| Core aspect (o) | 1.6:1 | 1.601:1 | 1.601:1 | 1.601:1 | `make utilization` |
-| Static IR drop | 3% a rail | 0.165% (1.98 mV) | 0.164% | 0.164% | sign-off ir |
-| ECO edits | B at most 3%; C at most 1.0% | n/a | 1.15% | 0.87% | sign-off frozen, goal |
-| Throughput | two PUSC columns in 720 cycles | 720 cycles | same RTL | 720 cycles | bench `drain_cycles` |
-| Gather latency | 8 cycles | 7 cycles | same RTL | 7 cycles | RTL assertion, every bench run |
-| Mutants | 85% caught | 26 of 30 | same bench | 26 of 30 | sign-off mutants |
-| Cells | about 31,000 placed | 41,816 placed, 33,110 synthesized | 41,892 placed | 42,259 placed, 33,128 synthesized | sign-off size |
-| DRC, LVS | clean | 0 markers, passed | 0 markers, passed | 0 markers, passed | sign-off drc, lvs |
+| Target | Limit (A; others where they differ) | Revision A | Revision B | Revision C | Revision D | Source |
+|---|---|---|---|---|---|---|
+| Core clock, setup | 123.2 MHz (8.1169 ns), 250 ps uncertainty | WNS +0.431 ns | WNS +0.431 ns | WNS +0.431 ns | WNS +0.410 ns | sign-off slack |
+| AXI clock | 61.6 MHz, synchronous 2:1 | met | met | met | met | sign-off slack |
+| Hold | 40 ps; B to D 60 ps uncertainty, both corners | WNS +0.039 ns | WNS +0.019 ns | WNS +0.052 ns | WNS +0.054 ns | sign-off slack |
+| Max transition | 1.5 ns; B to D 1.0 ns | met | met, worst 0.785 ns | met, worst 0.785 ns | met | sign-off electrical |
+| Core insertion delay (o) | 2.7 ns | 2.315 ns slow, 1.006 ns fast | 2.315 ns slow, 1.006 ns fast | 2.319 ns slow, 1.008 ns fast | 1.981 ns slow, 0.837 ns fast | `make clock-tree` |
+| Core skew (o) | 0.6 ns | 0.502 ns slow, 0.266 ns fast | 0.497 ns slow, 0.268 ns fast | 0.500 ns slow, 0.269 ns fast | 0.472 ns slow, 0.221 ns fast | `make clock-tree` |
+| Port delays | eq 3.2, map 4.1, llr 4.1, AXI 7.3 ns | met | met | met | met | sign-off slack, sdc |
+| Hold-buffer area (o) | under 10% of cell area | 0.84% | 0.85% | 0.85% | 0.82% | `make hold-buffers` |
+| Die | A 1.6:1; D at most 3,200,000 um2 at 1.6:1 | 3,764,673 um2 | same | same | 3,175,097 um2 | sign-off goal |
+| Utilization (o) | 53%; D 62% | 53.00% | 53.04% | 53.13% | 62.09% | `make utilization` |
+| Core aspect (o) | 1.6:1 | 1.601:1 | 1.601:1 | 1.601:1 | 1.600:1 | `make utilization` |
+| Standard-cell area | D at most 680,000 um2 | 698,199 um2 | 699,965 um2 | 703,216 um2 | 671,132 um2 | sign-off goal |
+| Core reset recovery (o) | D at least 2 ns, slow corner | +1.086 ns | not measured | not measured | +4.926 ns | `make reset-tree` |
+| Spares (o) | D about 1% of cells, every region | none | none | none | 408 cells (1.00%), 24 places | `make spares` |
+| Static IR drop | 3% a rail | 0.165% (1.98 mV) | 0.164% | 0.164% | 0.226% (2.71 mV) | sign-off ir |
+| ECO edits | B at most 3%; C at most 1.0% | n/a | 1.15% | 0.87% | n/a | sign-off frozen, goal |
+| Throughput | two PUSC columns in 720 cycles | 720 cycles | same RTL | 720 cycles | 720 cycles | bench `drain_cycles` |
+| Gather latency | 8 cycles | 7 cycles | same RTL | 7 cycles | 7 cycles | RTL assertion, every bench run |
+| Mutants | 85% caught | 26 of 30 | same bench | 26 of 30 | 28 of 30 | sign-off mutants |
+| Cells | about 31,000 placed | 41,816 placed, 33,110 synthesized | 41,892 placed | 42,259 placed, 33,128 synthesized | 40,995 placed, 32,816 synthesized | sign-off size |
+| DRC, LVS | clean | 0 markers, passed | 0 markers, passed | 0 markers, passed | 0 markers, passed | sign-off drc, lvs |
 
 Timing and IR summaries, written by `make summaries`, stand in
-`runs/20261221-revc/` for revision C and in `runs/20261220-regions/` and
-`runs/20261220-regions-revb/` for revisions A and B, whose layouts are the same.
+`runs/20261221-revd/` for revision D, in `runs/20261221-revc/` for revision C
+and in `runs/20261220-regions/` and `runs/20261220-regions-revb/` for
+revisions A and B, whose layouts are the same.
 
 ## Status
 
-Closed: all three revisions pass sign-off. The whole run of each ends in
-SIGNOFF PASS (`pbex`: 29 checks passed, `pbex_revb`: 30, `pbex_revc`: 30), with
-bench, mutants, coverage, gate-level simulation, equivalence, crossings, the
-frozen layout, slack at every corner and mode, clocks, electrical, IR drop,
-routing, antennas, DRC and LVS among them. `signoff/pending` holds one row,
-for the early run alone (below), and none that a whole run reads.
-The project's own checks (clock tree, utilization, hold buffers, four-state
-reset run and scan shift through all eight chains, and revision B's estimate
-on revision A) pass on all three layouts.
+Closed: all four revisions pass sign-off. The whole run of each ends in
+SIGNOFF PASS (`pbex`: 28 checks passed, `pbex_revb`: 29, `pbex_revc`: 29,
+`pbex_revd`: 28, with the lock check not applicable in the clean checkout's
+folder), with bench, mutants, coverage, gate-level simulation,
+equivalence, crossings, the frozen layout of B and C, slack at every corner and
+mode, clocks, electrical, IR drop, routing, antennas, DRC and LVS among them,
+and revision D's goals on die, standard-cell area and utilization.
+`signoff/pending` holds one row, for an early run alone (below), and none that
+a whole run reads. The project's own checks (clock tree, utilization, hold
+buffers, four-state reset run and scan shift through all eight chains, core
+reset recovery, revision B's estimate on revision A, and revision D's spares)
+pass on all four layouts.
 
-Open, and listed in `doc/design_review.rst` sections 5 and 6:
+Revision D's hand-off views read back 12 of 12 items, and its Liberty views
+agree with flat timing within 38 ps (`runs/20261221-revd.rst`, section 7).
 
-* Global routing keeps its reserve (30% on Metal2 and Metal3, 15% above) but
-  for one track on each of 10 edges, most at the top of the vertical channel,
-  where a few demapper nets cross between the channels. Detailed routing ends
-  with no violation.
-* The fences lengthened the routed wires by 16% (3.05 m to 3.53 m).
+Open, and listed in `doc/design_review.rst` sections 5 to 7:
+
+* Revisions A to C: global routing keeps its reserve (30% on Metal2 and
+  Metal3, 15% above) but for one track on each of 10 edges, most at the top of
+  the vertical channel. Revision D ends one track over on one edge, at the
+  north edge of channel B beside the lane select, after the 13 floorplan
+  trials of its run record. Detailed routing ends with no violation in every
+  revision.
+* Revision A's fences lengthened the routed wires by 16% (3.05 m to 3.53 m).
 * Revisions A and B gather a rectangle that covers an FCH slot, let a later
   rectangle take an earlier burst's last slot, may take a late reply to the
   frame before as the FCH, and count a frame that an AXI reset meets in its
-  last slot as aborted. The specification states each, and revision C changes
-  all four.
-* Lane 1 carries a FUSC mapping that no schedule uses (two of the four
-  surviving mutants in every revision). In revision C's draw of control
-  mutants one of 20 survives, a test in the planner's FCH step that a frame
-  start always makes true, in code that A and B share.
-* Revision C's map check delays the data pass by up to 2,059 cycles for the
-  largest map, so the decoder's DL-MAP allowance shrinks from 25,344 to 23,285
-  cycles (integration notes, section 1).
+  last slot as aborted. The specification states each, and revisions C and D
+  change all four.
+* Lane 1 of revisions A to C carries a FUSC mapping that no schedule uses (two
+  of the four surviving mutants); revision D removes it. In revisions C and D
+  one of 20 control mutants survives, a test in the planner's FCH step that a
+  frame start always makes true, in code that all revisions share.
+* Revisions C and D delay the data pass by up to 2,059 cycles for the largest
+  map, so the decoder's DL-MAP allowance shrinks from 25,344 to 23,285 cycles
+  (integration notes, section 1).
+* The four-state reset run passes on the RTL of every revision, but on a routed
+  netlist it reports `eq_ready` unknown from cycle 33, on revision C's netlist
+  and on D's alike. Its cause was not traced (W-13).
+* Revision D's shared ties save 6,423 um2 against revision A, less than the
+  plan's 9,000 um2, because they also drive the 2,452 reset pins that lost
+  their reset.
 * Only `LANES = 2` was built.
 * Tool item (`signoff/pending`): the early run of `pbex_revc` can read only the
   synthesized netlist, whose scan chains are not stitched yet, and there it
   finds that the four scan-port exceptions match no path, although the sign-off
   command's notes say that such exceptions are not judged on such a netlist.
-  The early run of `pbex` on its placed design reads the same constraints with
-  the chains stitched and passes, and the whole run of `pbex_revc` passes its
-  exceptions check.
+  Tried again with signoff 1.6d in run 20261221-revd, with the same result. The
+  early runs of `pbex` and `pbex_revd` on their placed designs read the same
+  constraints with the chains stitched and pass, and the whole run of
+  `pbex_revc` passes its exceptions check.
 
 The specification deviates from the standard in three points (its section 14):
 
@@ -122,10 +146,14 @@ revisions B and C to CI and change documents and run records.
 ## RTL freeze
 
 The RTL of revisions A and B is frozen from commit b5b2011. Revision C's
-changes stand in `eco/revc.patch`, which make applies to a copy. The outline is fixed from the first
-routed database at a die of 2,447.04 x 1,538.46 um (3,764,673 um2) and a core
-of 2,426.88 x 1,515.78 um. A later RTL change needs a reason from a report, a
-review or a failing test, and is recorded in `runs/`.
+changes stand in `eco/revc.patch`, and revision D's in `revd/revd.patch`,
+which make applies after revision C's, each to a copy. Revisions A to C are
+fixed from the first routed database at a die of 2,447.04 x 1,538.46 um
+(3,764,673 um2) and a core of 2,426.88 x 1,515.78 um. Revision D's outline,
+a die of 2,245.92 x 1,413.72 um and a core of 2,225.76 x 1,391.04 um, and its
+utilization target of 62% are fixed from its first routed database. A later
+RTL change needs a reason from a report, a review or a failing test, and is
+recorded in `runs/`.
 
 ## Building and testing
 
@@ -133,13 +161,15 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the bench, mutants and coverage under the sign-off command, revision
-C's bench on the patched copy, the flow through global placement with its
-checks of constraints, macros and supplies, the equivalence proof of that
-netlist, the early sign-off of `pbex` and `pbex_revb` on the placed design and
-of `pbex_revc` on its synthesized netlist, and the floorplan and scan check. `make signoff` rebuilds all three revisions from a clean checkout to
-GDS, writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) and
-runs the whole sign-off of each and the project's own checks.
+It runs the bench, mutants and coverage under the sign-off command, the
+bench of revisions C and D on their patched copies, the flow of revisions A
+and D through global placement with its checks of constraints, macros and
+supplies, the equivalence proof of each placed netlist, the early sign-off of
+`pbex`, `pbex_revb` and `pbex_revd` on their placed designs and of
+`pbex_revc` on its synthesized netlist, and the floorplan and scan check of
+revisions A and D. `make signoff` rebuilds all four revisions from a clean
+checkout to GDS, writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF
+and SDC) and runs the whole sign-off of each and the project's own checks.
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from those runs, and
 `SIGNOFF_FLAGS=--release` runs the release sign-off instead.
 `make views-readback` reads every hand-off SDC, SPEF, LEF and Liberty view
@@ -150,7 +180,12 @@ that sign-off run (`revb-views-readback` and `revb-views-figures` with
 `SIGNOFF_RUN_B` for revision B, and the `revc-` targets with `SIGNOFF_RUN_C`
 for revision C). `make revc-source` writes the patched copy of revision C's
 RTL, bench and specification into `build/pbex_revc/source`, and `make revc-sim`
-runs its bench in the simulator. `make summaries RUN=RUN SIGNOFF_RUN=NAME`
+runs its bench in the simulator. `make revd-source` and `make revd-sim` do
+the same for revision D, `make revd` builds it to GDS, and `make revd-TARGET`
+makes revision A's target TARGET for revision D (`revd-views`,
+`revd-views-readback`, `revd-equivalence` and the others). `make reset-tree`
+reports the core reset's recovery slack and tree, and `make spares` checks
+revision D's spare cells and lists their sites. `make summaries RUN=RUN SIGNOFF_RUN=NAME`
 writes the timing and IR summaries of a sign-off run into `runs/RUN/`.
 Set `THREADS` to pin the thread count.
 
@@ -166,8 +201,9 @@ their versions and the step that each runs are listed in `tools/README.rst`.
 | `rtl/` | SystemVerilog RTL, one module a file |
 | `tb/`, `tests/cases/` | Reference model, self-checking testbench and its scenarios, four-state and scan shift benches |
 | `constraints/` | SDC of the functional and shift modes |
-| `flow/` | Floorplan, placement, clock tree, routing, finishing and ECO scripts with their settings |
+| `flow/` | Floorplan, placement, clock tree, routing, finishing and ECO scripts with their settings, and revision D's settings and steps |
 | `eco/` | Revision C's patch to the RTL, bench and specification, and its logic on revision B's registers |
+| `revd/` | Revision D's patch to the RTL and the implementation parts of the specification |
 | `scripts/` | Rebuild stamps, views and their readback, GDS merge, run summaries and the project's own checks |
 | `signoff/` | Sign-off configurations, locked limits and pending items |
 | `doc/` | Specification, ports and registers, implementation, integration notes, design review |
