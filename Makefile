@@ -608,9 +608,9 @@ signoff: views revb-views revc-views revd-views
 # The own checks of revisions B and C read their DEF, netlist and chain
 # order, and the parasitics of their sign-off run. Revision B has revision
 # A's RTL and chains.
-REVB_CHECKS = FINAL_DEF=$(BUILD_B)/final/pbex.def FINAL_NETLIST=$(BUILD_B)/final/pbex.v \
+REVB_CHECKS = LEVEL=pbex_revb FINAL_DEF=$(BUILD_B)/final/pbex.def FINAL_NETLIST=$(BUILD_B)/final/pbex.v \
               CHAIN_ORDER=$(BUILD)/scan_chains.txt PARASITICS=$(SIGNOFF_OUT)/pbex_revb/parasitics
-REVC_CHECKS = FINAL_DEF=$(BUILD_C)/final/pbex.def FINAL_NETLIST=$(BUILD_C)/final/pbex.v \
+REVC_CHECKS = LEVEL=pbex_revc FINAL_DEF=$(BUILD_C)/final/pbex.def FINAL_NETLIST=$(BUILD_C)/final/pbex.v \
               CHAIN_ORDER=$(BUILD_C)/final/scan_chains.txt PARASITICS=$(SIGNOFF_OUT)/pbex_revc/parasitics \
               XPROP_RTL="$(RTL_FILES_C)"
 
