@@ -412,7 +412,9 @@ also counts Metal1, which detailed routing uses on every level. With revision
 A's reserve and Metal2 to Metal5 alone, the channels overflowed by 48 to 281
 tracks in the trials. The final floorplan leaves one track over on one edge
 after repair, at the north edge of channel B beside the lane select's strip,
-and detailed routing ends with no violation.
+and detailed routing ends with no violation. The fences lengthen the routed
+wires by 23% (2.83 m to 3.48 m), against 3,888 tracks of overflow without
+them.
 
 8.3 Area recovery
 -----------------

@@ -155,6 +155,21 @@ with no violation.
 Counting Metal1 in global routing follows detailed routing, which uses Metal1
 on every level.
 
+The fences' cost in wire length was measured on a copy of the flow that
+creates no fence, with every other setting of the final floorplan. Without
+them the placer packs the sequencer and the parser into the array's north
+edge, and global routing overflows by 3,888 tracks, most of them vertical.
+
+.. table:: Fences against none, final floorplan
+
+   ==========================  ==============  ==============
+   Figure                      No fences       Fences
+   ==========================  ==============  ==============
+   Global routing overflow     3,888 tracks    3 tracks
+   Routed wire length          2.83 m          3.48 m (+23%)
+   Setup after the tree        +0.360 ns       +0.354 ns
+   ==========================  ==============  ==============
+
 4. Fill by region
 =================
 
@@ -225,6 +240,12 @@ edges and order, pin for pin.
 
 8. Checks of the project's own scripts
 ======================================
+
+The assertion of lane 1's permutation engine was seen to fire once. In a
+throw-away copy of D's RTL whose sequencer hands lane 1 the steps of a FUSC
+row, the bench run ``test=zones`` stopped at
+``g_lane[1].u_permutation.g_no_fusc.a_no_fusc_step``; the copy was then
+deleted.
 
 Each of revision D's own checks was seen to fail on revision A's layout,
 which misses D's targets::

@@ -87,7 +87,9 @@ Open, and listed in `doc/design_review.rst` sections 5 to 7:
   north edge of channel B beside the lane select, after the 13 floorplan
   trials of its run record. Detailed routing ends with no violation in every
   revision.
-* Revision A's fences lengthened the routed wires by 16% (3.05 m to 3.53 m).
+* Revision A's fences lengthened the routed wires by 16% (3.05 m to 3.53 m),
+  and revision D's by 23% (2.83 m to 3.48 m), where global routing without
+  them overflows by 3,888 tracks.
 * Revisions A and B gather a rectangle that covers an FCH slot, let a later
   rectangle take an earlier burst's last slot, may take a late reply to the
   frame before as the FCH, and count a frame that an AXI reset meets in its
