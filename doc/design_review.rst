@@ -264,8 +264,8 @@ or in a run record.
      - The four-state reset run on a routed netlist, with the kit's cell models, reports ``eq_ready`` unknown from checked cycle 33, on revision C's netlist and on revision D's alike, where the same run on the RTL of either passes
      - The cause was not traced. The project's four-state check runs on the RTL, and sign-off simulates every netlist from random starts
    * - W-14
-     - Revision D's global routing keeps revision A's reserve but ends over it on a few edges at the east mouths of the channels and at the top of the vertical channel (figures in ``runs/20261221-revd.rst``)
-     - Detailed routing ends with no violation
+     - Revision D's global routing keeps revision A's reserve but ends one track over it on one edge, at the north edge of channel B beside the lane select's strip, after 13 floorplan trials; its fences lengthen the routed wires by 23%
+     - Detailed routing ends with no violation; the trials and the fences' cost are in ``runs/20261221-revd.rst``
 
 6. Review of revision C
 =======================
