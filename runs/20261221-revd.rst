@@ -251,7 +251,7 @@ Each of revision D's own checks was seen to fail on revision A's layout,
 which misses D's targets::
 
    reset_tree slow: FAIL, pbex_revd recovery slack +1.086 ns (limit 2.0 ns), removal slack +0.971 ns
-   spares: FAIL, 0 spare cells (0.00% of 41816 placed, target 0.9%) in 0 places, 0 scan flops, 0 tie cells, 0 faults; sites in /var/cache/pbex-build-r11/pbex/final/spares.txt
+   spares: FAIL, 0 spare cells (0.00% of 41816 placed, target 0.9%) in 0 places, 0 scan flops, 0 tie cells, 0 faults; sites in spares.txt beside that DEF
    utilization: FAIL, pbex_revd utilization 53.00% (target 62.0% +- 1.5), core aspect 1.601:1 (target 1.6 within 2%)
    FAIL core as in settings          2225.76 x 1391.04 um
    FAIL utilization                  52.5% (target 62%, placed window -6.0 to +1.0)

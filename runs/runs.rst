@@ -63,3 +63,6 @@ release sign-off at both levels (``20261220-release.rst``).
 
 Run 20261221-release built commit a15bcb5 from a fresh clone and passed the
 release sign-off at all three levels (``20261221-release.rst``).
+
+Run 20261221-release2 built commit f159242 from a fresh clone and passed the
+release sign-off at all four levels (``20261221-release2.rst``).

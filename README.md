@@ -145,6 +145,18 @@ the same three layouts and every recorded figure found again
 (`runs/20261221-release.rst`). The commits after it add the early sign-off of
 revisions B and C to CI and change documents and run records.
 
+## Release 2.0
+
+Release 2.0 is commit f159242. It adds revision D beside revisions A, B and C,
+which stay as released and rebuild byte for byte equal to release 1.1. Its
+figures are those above, from run 20261221-revd (code of commit 9a3a555). A
+fresh clone of commit f159242 gave SIGNOFF PASS for `pbex` (30 checks),
+`pbex_revb` (31), `pbex_revc` (31) and `pbex_revd` (30) under `signoff run
+--release`, with lock and record passing, the same four layouts and every
+recorded figure found again, and the project's own checks passing on all four
+(`runs/20261221-release2.rst`). The commits after it change only documents and
+run records.
+
 ## RTL freeze
 
 The RTL of revisions A and B is frozen from commit b5b2011. Revision C's
