@@ -256,7 +256,7 @@ or in a run record.
      - The sweep calibrates its points on two whole frames and fails if a point lands elsewhere, so an RTL timing change shows rather than hides it
    * - W-11
      - The demappers are not fenced and stand in both channels as well as east of the lane select, so a few of their nets cross between the channels through the vertical channel, where global routing ends one track over on each of 10 edges; the fences lengthened the routed wires by 16%
-     - Detailed routing ends with no violation; described in implementation section 3.2
+     - Detailed routing ends with no violation; described in implementation section 3.2. Revision D's unfenced demappers stand the same way, with 54% of lane 0's cell area in channel A, 50% of lane 1's in channel B and 44 to 45% of each east of the lane select (run record "Run 20261221-revd: revision D and the four-level build", section 10, Demappers by region)
    * - W-12
      - Revision B's worst hold with its 60 ps of uncertainty is 19 ps, in shift mode from ``scan_in[7]`` to the first flop of the AXI chain; the flow repairs hold in the functional mode alone, so shift-mode port paths keep what placement gives them
      - Met at sign-off. Revision C's stage repairs hold in shift mode as well, and so does revision D's flow
@@ -265,7 +265,7 @@ or in a run record.
      - The cause was not traced. The project's four-state check runs on the RTL, and sign-off simulates every netlist from random starts
    * - W-14
      - Revision D's global routing keeps revision A's reserve but ends one track over it on one edge, at the north edge of channel B beside the lane select's strip, after 13 floorplan trials; its fences lengthen the routed wires by 23%
-     - Detailed routing ends with no violation; the trials and the fences' cost are in ``runs/20261221-revd.rst``
+     - Detailed routing ends with no violation. The trials and the fences' cost are in section 3 of the run record "Run 20261221-revd: revision D and the four-level build". Its section 10 (Demappers by region) finds 97,183 um2 of the unfenced demappers in the channels and 79,699 um2 east of the lane select, whose 158 mm of lane data and LLR nets cross the channel mouths twice. Revision E, a metal-only ECO, keeps this placement
 
 6. Review of revision C
 =======================

@@ -270,3 +270,87 @@ from checked cycle 33. The same run on revision C's routed netlist of release
 its cause was not traced (design review W-13). The SRAM macros are black
 boxes to DRC and LVS, and the DRC leaves out the kit's extra rules and the
 density check at this size, as in every earlier run.
+
+10. Demappers by region
+=======================
+
+The demappers are not fenced. Their cells were counted by region on D's final
+layout, rebuilt from the code of commit 9a3a555 and byte for byte equal to
+this run's (``final/pbex.def``, sha256 333741d42eb9dbd7), with the units that
+its global placement assigned (``3_1_units.txt``)::
+
+   python3 scripts/unit_regions.py build/pbex_revd/final/pbex.def \
+     --units build/pbex_revd/reports/3_1_units.txt \
+     --lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+     --lef $FLOW_HOME/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+     --lef $FLOW_HOME/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+
+The script takes the regions from the placed macros and the lane select's
+fence and counts a cell where its centre stands. The channels run between the
+macro rows from the array's west edge at x = 90.24 um to its east edge at
+1,739.20 um, channel A from y = 750.78 to 910.98 um and channel B from 214.02
+to 347.76 um. The lane strip reaches from the array to the fence's east edge
+at 1,909.20 um. The north band lies above the array, and the east region east
+of the strip and below the burst table. Logic takes the lane of the demapper
+registers that it feeds. The table gives the cells and area of each demapper
+(lane 0 is ``g_lane[0].u_soft_demapper``) by region.
+
+.. table:: Demapper cells by region, final layout of revision D
+
+   ============  ==========  ==========  ==========  ==========
+   Region        Lane 0      Lane 0      Lane 1      Lane 1
+                 cells       (um2)       cells       (um2)
+   ============  ==========  ==========  ==========  ==========
+   West strip    0           0           0           0
+   Channel A     3,640       47,996      319         3,843
+   Channel B     1           7           3,434       45,061
+   North band    0           0           0           0
+   Lane strip    59          760         53          1,354
+   East region   3,042       40,428      3,011       39,265
+   All           6,742       89,192      6,817       89,522
+   ============  ==========  ==========  ==========  ==========
+
+The vertical channel, a hard blockage, holds no cell. Another 35 cells in
+channel A feed both demappers and 2 feed no demapper register (282 um2
+together), and they are left out of the table. The units file also names 1,414
+demapper cells that the layout does not hold: 900 tie cells of the floorplan,
+which D's shared ties replaced, and 514 buffers and inverters of synthesis
+that the layout removed. Cells that the layout added carry no unit and are not
+counted.
+
+Half of each demapper stands along its own channel, lane 0 in channel A from
+x = 328 um and lane 1 in channel B from x = 180 um, both as far as the east
+mouths, and most of the rest stands in the east region beside the packer.
+Lane data is captured beside the macros in the channels, crosses the east
+mouths to the lane select, comes back west along the channels into the
+demappers and crosses the mouths once more to the packer. This is the pattern
+that section 3 gives as the cause of the first layout's congestion, and the
+track that D's final route leaves over lies at the mouth of channel B. The
+nets between each demapper and the lane select and packer were measured on
+the same layout, with the buffers that the layout put on them and over the
+whole routed length of each net::
+
+   g_lane[0].u_soft_demapper nets from the lane select     103 nets     39.09 mm routed
+   g_lane[0].u_soft_demapper nets to the packer            105 nets     42.37 mm routed
+   g_lane[1].u_soft_demapper nets from the lane select     104 nets     36.45 mm routed
+   g_lane[1].u_soft_demapper nets to the packer            111 nets     39.74 mm routed
+
+Together they hold 158 mm of wire, 4.5% of the layout's 3.48 m. The same
+command gives the fill of the regions concerned by all standard cells::
+
+   region               rows um2  cells um2    fill  demappers
+   channel A              243877     103662   42.5%      52115
+   channel B              200250      77887   38.9%      45068
+   east region            429360     194578   45.3%      79699
+
+A later placement could hold the demappers in a region east of the lane
+select's strip, beside the packer. That would take 97,183 um2 of demapper
+cells out of the channels, half of channel A's cell area and 58% of channel
+B's, which would then be 21% and 16% full. The lane data would cross the
+mouths only once, on its way east. The east region would then hold 291,761 um2
+in 429,360 um2 of rows (68%), above the placement density of 0.65. To stay at
+the 45% to which the sequencer fence was sized it would need about 219,000 um2
+more, some 165 um of width that D's outline does not have. Such a region
+therefore belongs to a revision built again from RTL, with floorplan trials of
+its own. Revision E is a metal-only ECO on D's routed database. It cannot move
+cells, so it keeps this placement and these nets.
