@@ -25,6 +25,9 @@ ECO_SYNTH_INPUTS  = tools/eco_synth.tcl
 # OpenROAD Tcl scripts run to the end, with a log beside the stage's output
 RUN_PNR       = laypnr -exit -no_splash -threads $(THREADS) -log $(BUILD)/logs/$(notdir $@).log
 
+# The same with the log file given first, for several runs of one target
+RUN_PNR_LOG   = laypnr -exit -no_splash -threads $(THREADS) -log
+
 # ============================================================================
 # Simulation
 # ============================================================================
@@ -53,6 +56,11 @@ RUN_SIM_X       = poppy sim --threads $(THREADS) --timescale 1ns/1ps -nospecify 
 
 # Arguments: RTL files, then $(KIT_SIM_MODELS)
 RUN_XPROP       = $(RUN_SIM_X) --top xprop_tb tb/xprop_tb.sv
+
+# The same run on a netlist with a waveform of its first TRACE_NS ns.
+# Arguments: waveform file, netlist, $(KIT_SIM_MODELS)
+TRACE_NS        ?= 2000
+RUN_XPROP_DUMP  = $(RUN_XPROP) -timeout $(TRACE_NS)000 -vcd
 
 # Arguments: netlist, $(KIT_SIM_MODELS), then the chain plusargs that
 # scripts/scan_chains.py prints for that netlist
