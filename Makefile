@@ -454,8 +454,185 @@ revd-sim: $(DESIGN_D)
 	    $$plusargs +period_ns=8.1169 || exit 1; \
 	done
 
+ci-signoff-reve: reve-source
+	signoff run signoff/pbex_reve.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_reve
+
+# E's routed layout before the whole run, since E is never placed alone
+reve-early: $(FINAL_DB_E)
+	signoff run signoff/pbex_reve.toml --early $(BUILD_E)/final/pbex.def --out $(SIGNOFF_OUT)/early_reve
+
+# The four-state reset run on E's RTL
+reve-xprop: reve-source
+	$(MAKE) --no-print-directory xprop XPROP_RTL="$(RTL_FILES_E)"
+
 ci-signoff-revd: revd-source
 	signoff run signoff/pbex_revd.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_revd
+
+# ============================================================================
+# Revision E: metal-only ECO on revision D's routed database
+# ============================================================================
+
+# Revision C's, D's and then E's patch make E's RTL, bench and specification
+# in a copy. The stage reads D's final database and writes only its own
+# folder.
+BUILD_E      ?= build/pbex_reve
+STAMPS_E     := $(BUILD_E)/stamps
+SOURCE_E     := $(BUILD_E)/source
+DESIGN_E     := $(SOURCE_E)/design.json
+PATCH_E      := eco/reve.patch
+
+$(shell mkdir -p $(BUILD_E)/logs $(STAMPS_E))
+
+.PHONY: reve-source reve-sim reve-estimate reve-synth reve reve-views reve-equivalence signoff-reve \
+        ci-signoff-reve reve-xprop reve-early xprop-netlist xprop-trace reve-views-readback reve-views-figures \
+        reve-case-on-revd
+
+$(STAMPS_E)/source: FORCE
+	@$(STAMP) $@ $(PATCH_C) $(PATCH_D) $(PATCH_E) scripts/apply_eco.py $(RTL_FILES) $(BENCH_FILES) design.json \
+	  doc/specification.rst doc/interface.rst $(wildcard tests/cases/*)
+
+$(DESIGN_E): $(STAMPS_E)/source
+	python3 scripts/apply_eco.py $(PATCH_C) $(PATCH_D) $(PATCH_E) $(SOURCE_E)
+
+reve-source: $(DESIGN_E)
+
+RTL_FILES_E = $(shell python3 scripts/design.py files $(DESIGN_E))
+
+# D's routed layout timed on the parasitics of D's sign-off run
+# (SIGNOFF_RUN_D), then each form of the change at each spare place, with its
+# new wires estimated, before any edit. Sessions of one corner each run side
+# by side.
+SIGNOFF_RUN_D ?= pbex_revd
+REVE_FORMS    = tclsh <<< 'source flow/settings.tcl; source flow/settings_reve.tcl; \
+                  foreach place $$reve_places { foreach form [dict keys $$reve_forms] { \
+                    foreach output [expr {$$form eq "gate" ? "cell" : $$reve_outputs}] { puts "$$form $$place $$output" } } }'
+ESTIMATE_E    := $(BUILD_E)/reports/estimate.rpt
+ESTIMATE_RUN  = BUILD=$(BUILD_E) DEF=$(BUILD_D)/final/pbex.def openroad -exit -no_splash -threads 2 scripts/reve_estimate.tcl
+PARASITICS_D  = $(SIGNOFF_OUT)/$(SIGNOFF_RUN_D)/parasitics
+
+$(ESTIMATE_E): FORCE
+	@mkdir -p $(BUILD_E)/reports && rm -f $(BUILD_E)/reports/estimate_*
+	{ echo "- - -"; $(REVE_FORMS); } | while read -r form place output; do \
+	  for corner in slow fast; do \
+	    spef=$(PARASITICS_D)/$$( [ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C ).spef; \
+	    if [ $$form = - ]; then echo "CORNER=$$corner SPEF=$$spef"; \
+	    else echo "CORNER=$$corner SPEF=$$spef FORM=$$form PLACE=$$place OUTPUT=$$output"; fi; \
+	  done; \
+	done | xargs -P 6 -I{} sh -c 'env {} $(ESTIMATE_RUN) > /dev/null 2>&1 || { echo "estimate failed: {}"; exit 1; }'
+	cd $(BUILD_E)/reports && cat estimate_revd_slow.rpt estimate_revd_fast.rpt \
+	  $$(ls estimate_*_slow.rpt estimate_*_fast.rpt | grep -v estimate_revd | sort) > $(notdir $@)
+	cat $@
+
+reve-estimate: $(ESTIMATE_E)
+
+# E's RTL resynthesized, which E's netlist is proved equal to. Its stamp
+# reads the copy's RTL alone, so that a bench change leaves it.
+$(STAMPS_E)/synth: $(DESIGN_E) FORCE
+	@$(STAMP) $@ $(RTL_FILES_E) $(SDC_FUNC) $(SYNTH_INPUTS)
+
+$(BUILD_E)/synth/pbex.v: private override BUILD = $(BUILD_E)
+$(BUILD_E)/synth/pbex.v: $(STAMPS_E)/synth | $(DESIGN_E)
+	$(RUN_SYNTH) $(RTL_FILES_E) 2>&1 | tee $(BUILD_E)/logs/synth.log; exit $${PIPESTATUS[0]}
+
+reve-synth: $(BUILD_E)/synth/pbex.v
+
+# Three steps, each with its database: the spares rewired in D's database,
+# the touched nets routed in a scratch session that holds every other wire,
+# and their wiring put into the edited DEF, read back and checked. One stamp
+# covers them, the picture and the GDS.
+ECO_E        := flow/eco_reve.tcl flow/eco_reve_route.tcl flow/eco_reve_finish.tcl flow/reve_procs.tcl \
+                flow/settings_reve.tcl scripts/def_splice.py
+FINAL_DB_E   := $(BUILD_E)/final/pbex.odb
+FINAL_GDS_E  := $(BUILD_E)/final/pbex.gds
+VIEWS_E      := $(BUILD_E)/views
+STAGE_E      = BUILD=$(BUILD_E) LEVEL=pbex_reve LEVEL_SETTINGS=$(SETTINGS_D)
+
+$(STAMPS_E)/reve: $(DESIGN_D) FORCE
+	@$(REVD_MAKE) final
+	@$(STAMP) $@ $(STAMPS_D)/final $(ECO_E) $(SETTINGS_D) flow/common.tcl tools/pnr_hooks.tcl \
+	  scripts/layout_image.tcl scripts/def_to_gds.py $(SDC_FUNC)
+
+$(BUILD_E)/5_eco_edit.odb: $(STAMPS_E)/reve
+	$(STAGE_E) IN_DB=$(FINAL_DB_D) OUT_DB=$@ $(RUN_PNR_LOG) $(BUILD_E)/logs/5_eco_edit.log flow/eco_reve.tcl
+
+$(BUILD_E)/5_eco_scratch.def: $(BUILD_E)/5_eco_edit.odb
+	$(STAGE_E) IN_DEF=$(BUILD_E)/5_eco_edit.def NETS=$(BUILD_E)/reports/eco_nets.txt OUT_DEF=$@ \
+	  $(RUN_PNR_LOG) $(BUILD_E)/logs/5_eco_scratch.log flow/eco_reve_route.tcl
+
+$(BUILD_E)/5_eco_route.def: $(BUILD_E)/5_eco_scratch.def
+	python3 scripts/def_splice.py $(BUILD_E)/5_eco_edit.def $< $(BUILD_E)/reports/eco_nets.txt $@
+
+$(FINAL_DB_E): $(BUILD_E)/5_eco_route.def
+	@mkdir -p $(@D)
+	$(STAGE_E) IN_DEF=$< OUT_DB=$@ SCAN_ORDER=$(BUILD_D)/scan_chains.txt \
+	  $(RUN_PNR_LOG) $(BUILD_E)/logs/eco_finish.log flow/eco_reve_finish.tcl
+	DEF=$(BUILD_E)/final/pbex.def IMAGE=$(BUILD_E)/final/pbex.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash scripts/layout_image.tcl
+
+$(FINAL_GDS_E): $(FINAL_DB_E)
+	klayout -zz -rd in_def=$(BUILD_E)/final/pbex.def -rd out_gds=$@ -r scripts/def_to_gds.py
+
+reve: $(FINAL_GDS_E) $(BUILD_E)/synth/pbex.v
+
+# Hand-off views as for D, with D's limits
+$(STAMPS_E)/views: $(STAMPS_E)/reve FORCE
+	@$(STAMP) $@ $< $(VIEW_SCRIPTS) $(SDC_SHIFT)
+
+$(VIEWS_E)/pbex.lef: private override BUILD = $(BUILD_E)
+$(VIEWS_E)/pbex.lef: $(STAMPS_E)/views | $(FINAL_DB_E)
+	rm -rf $(VIEWS_E) && mkdir -p $(VIEWS_E) $(BUILD_E)/readback
+	IN_DB=$(FINAL_DB_E) OUT_DIR=$(VIEWS_E) $(RUN_PNR) scripts/write_views.tcl
+
+$(VIEWS_E)/pbex_typ.spef: $(VIEWS_E)/pbex.lef ;
+
+$(VIEWS_E)/pbex_slow.spef $(VIEWS_E)/pbex_fast.spef: $(VIEWS_E)/pbex_%.spef: $(VIEWS_E)/pbex_typ.spef
+	python3 scripts/scale_spef.py $* $< $@
+
+$(VIEWS_E)/pbex_%.lib: private override BUILD = $(BUILD_E)
+$(VIEWS_E)/pbex_%.lib: $(VIEWS_E)/pbex_%.spef
+	IN_DB=$(FINAL_DB_E) OUT_DIR=$(VIEWS_E) CORNER=$* LEVEL_SETTINGS=$(SETTINGS_D) $(RUN_PNR) scripts/write_liberty.tcl
+
+$(VIEWS_E)/pbex_%.sdc: private override BUILD = $(BUILD_E)
+$(VIEWS_E)/pbex_%.sdc: $(foreach corner,$(CORNERS),$(VIEWS_E)/pbex_$(corner).spef)
+	IN_DB=$(FINAL_DB_E) OUT_DIR=$(VIEWS_E) MODE=$* CLOCKS=$(BUILD_E)/readback/pbex_$*.written.clocks \
+	  LEVEL_SETTINGS=$(SETTINGS_D) $(RUN_PNR) scripts/write_sdc.tcl
+
+$(VIEWS_E)/pbex.pins.txt: $(VIEWS_E)/pbex.lef scripts/pin_order.py
+	python3 scripts/pin_order.py $(BUILD_E)/final/pbex.def $@
+
+HANDOFF_VIEWS_E = $(VIEWS_E)/pbex.lef $(VIEWS_E)/pbex.pins.txt \
+                  $(foreach corner,$(CORNERS),$(VIEWS_E)/pbex_$(corner).lib $(VIEWS_E)/pbex_$(corner).spef) \
+                  $(foreach mode,$(MODES),$(VIEWS_E)/pbex_$(mode).sdc)
+
+reve-views: reve $(HANDOFF_VIEWS_E)
+
+# E's routed netlist against E's resynthesized RTL
+$(BUILD_E)/equivalence/passed: private override BUILD = $(BUILD_E)
+$(BUILD_E)/equivalence/passed: $(FINAL_DB_E) $(BUILD_E)/synth/pbex.v
+	$(RUN_EQUIV) $(FINAL_DB_E) $(BUILD_E)/synth/stages $(RTL_FILES_E)
+
+reve-equivalence: $(BUILD_E)/equivalence/passed
+
+# E's bench: revision C's with the cases of E's patch. The simulator's exit
+# code does not follow a failed run, so each run must print its pass line.
+reve-sim: $(DESIGN_E)
+	python3 scripts/design.py plusargs $(DESIGN_E) | while read -r plusargs; do \
+	  $(RUN_SIM) --top $(BENCH_TOP) $(addprefix -I ,$(shell python3 scripts/design.py bench_inc $(DESIGN_E))) \
+	    $(RTL_FILES_E) $(shell python3 scripts/design.py bench_files $(DESIGN_E)) $(SIM_MODELS) \
+	    $$plusargs +period_ns=8.1169 > $(BUILD_E)/logs/sim.log 2>&1; \
+	  grep -q "BENCH PASS" $(BUILD_E)/logs/sim.log && ! grep -q "BENCH FAIL" $(BUILD_E)/logs/sim.log \
+	    || { tail -20 $(BUILD_E)/logs/sim.log; echo "reve-sim: $$plusargs failed"; exit 1; }; \
+	  grep "BENCH PASS\|FIGURE\|idle cycles" $(BUILD_E)/logs/sim.log | sed "s/^/$$plusargs: /"; \
+	done
+
+# E's idle-ready case on D's RTL, where it must find eq_ready following the
+# flags between beats
+reve-case-on-revd: $(DESIGN_D) $(DESIGN_E)
+	$(RUN_SIM) --top $(BENCH_TOP) $(addprefix -I ,$(shell python3 scripts/design.py bench_inc $(DESIGN_E))) \
+	  $(RTL_FILES_D) $(shell python3 scripts/design.py bench_files $(DESIGN_E)) $(SIM_MODELS) \
+	  +test=backpressure +period_ns=8.1169 > $(BUILD_E)/logs/case_on_revd.log 2>&1 || true
+	grep -m3 "between beats" $(BUILD_E)/logs/case_on_revd.log
+	grep -q "BENCH FAIL" $(BUILD_E)/logs/case_on_revd.log
 
 # ============================================================================
 # Hand-off views read back, and the figures of the run records
@@ -474,6 +651,11 @@ views-readback: views
 revb-views-readback: revb-views
 	python3 scripts/readback.py $(VIEWS_B) $(BUILD_B)/final/pbex.def $(BUILD_B)/readback $(READBACK_OPTIONS)
 
+# E's Liberty views must carry the arc from eq_valid to eq_ready
+reve-views-readback: reve-views
+	python3 scripts/readback.py $(VIEWS_E) $(BUILD_E)/final/pbex.def $(BUILD_E)/readback $(READBACK_OPTIONS) \
+	  --arcs eq_valid:eq_ready eq_frame_start:eq_ready eq_symbol_start:eq_ready
+
 revc-views-readback: revc-views
 	python3 scripts/readback.py $(VIEWS_C) $(BUILD_C)/final/pbex.def $(BUILD_C)/readback $(READBACK_OPTIONS)
 
@@ -491,6 +673,12 @@ views-figures: views-readback
 revb-views-figures: revb-views-readback
 	python3 scripts/view_figures.py $(VIEWS_B) $(BUILD_B)/final/pbex.def $(SIGNOFF_OUT)/$(SIGNOFF_RUN_B) \
 	  $(BUILD_B)/readback $(BUILD_B)/readback/view-figures.txt $(FIGURES_OPTIONS)
+
+SIGNOFF_RUN_E ?= pbex_reve
+
+reve-views-figures: reve-views-readback
+	python3 scripts/view_figures.py $(VIEWS_E) $(BUILD_E)/final/pbex.def $(SIGNOFF_OUT)/$(SIGNOFF_RUN_E) \
+	  $(BUILD_E)/readback $(BUILD_E)/readback/view-figures.txt $(FIGURES_OPTIONS)
 
 revc-views-figures: revc-views-readback
 	python3 scripts/view_figures.py $(VIEWS_C) $(BUILD_C)/final/pbex.def $(SIGNOFF_OUT)/$(SIGNOFF_RUN_C) \
@@ -579,6 +767,17 @@ CHAIN_ORDER   = $(BUILD)/scan_chains.txt
 xprop:
 	$(RUN_XPROP) $(XPROP_RTL) $(KIT_SIM_MODELS)
 
+# The four-state run on the routed netlist, and the first unknown control
+# output traced back through its cells from a waveform of the run's start
+xprop-netlist:
+	$(RUN_XPROP) $(FINAL_NETLIST) $(KIT_SIM_MODELS)
+
+xprop-trace:
+	@mkdir -p build/xprop/$(LEVEL)
+	-$(RUN_XPROP_DUMP) build/xprop/$(LEVEL)/xprop.vcd $(FINAL_NETLIST) $(KIT_SIM_MODELS) > build/xprop/$(LEVEL)/xprop.log 2>&1
+	python3 scripts/xprop_trace.py $(FINAL_NETLIST) build/xprop/$(LEVEL)/xprop.vcd eq_ready \
+	  --known-depth 6 --show eq_valid,rst_n --window-ns $(TRACE_NS)
+
 scan-shift:
 	chains=$$(python3 scripts/scan_chains.py $(FINAL_NETLIST) --order $(CHAIN_ORDER)) || exit 1; \
 	$(RUN_SCAN_SHIFT) $(FINAL_NETLIST) $(KIT_SIM_MODELS) $$chains
@@ -597,10 +796,10 @@ spares:
 # go one after the other
 SIGNOFF_FLAGS ?=
 
-signoff: views revb-views revc-views revd-views
+signoff: views revb-views revc-views revd-views reve-views
 	signoff run $(SIGNOFF_CFG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pbex
 	@failed=0; \
-	for check in $(OWN_CHECKS) reset-tree signoff-revb signoff-revc signoff-revd; do \
+	for check in $(OWN_CHECKS) reset-tree signoff-revb signoff-revc signoff-revd signoff-reve; do \
 	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "own check failed: $$check"; }; \
 	done; \
 	test $$failed -eq 0
@@ -643,9 +842,23 @@ signoff-revd: revd-views
 	done; \
 	test $$failed -eq 0
 
+# Revision E reads D's targets through LEVEL, D's chains as the ECO copies
+# them, its own RTL, and the spares that it uses
+REVE_CHECKS = LEVEL=pbex_reve FINAL_DEF=$(BUILD_E)/final/pbex.def FINAL_NETLIST=$(BUILD_E)/final/pbex.v \
+              CHAIN_ORDER=$(BUILD_E)/final/scan_chains.txt PARASITICS=$(SIGNOFF_OUT)/pbex_reve/parasitics \
+              XPROP_RTL="$(RTL_FILES_E)"
+
+signoff-reve: reve-views
+	signoff run signoff/pbex_reve.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pbex_reve
+	@failed=0; \
+	for check in clock-tree utilization hold-buffers xprop xprop-netlist scan-shift reset-tree spares; do \
+	  $(MAKE) --no-print-directory $$check $(REVE_CHECKS) || { failed=$$((failed + 1)); echo "own check failed: $$check"; }; \
+	done; \
+	test $$failed -eq 0
+
 # Each step runs even when an earlier one fails, and the last line counts them
-CI_STEPS := ci-signoff ci-signoff-revc ci-signoff-revd check-placed equivalence early early-revb early-revc check-floorplan \
-            revd-check-placed revd-equivalence revd-early revd-check-floorplan
+CI_STEPS := ci-signoff ci-signoff-revc ci-signoff-revd ci-signoff-reve reve-xprop check-placed equivalence early early-revb \
+            early-revc check-floorplan revd-check-placed revd-equivalence revd-early revd-check-floorplan reve-early
 
 ci-signoff:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci

@@ -30,4 +30,13 @@ if {$master ne "NULL"} {
 foreach port [get_lib_pins -quiet pbex_$corner/pbex/*] {
   puts $out [list liberty [get_property $port name] [get_property $port direction]]
 }
+
+# Timing arcs that the level's interface requires, FROM:TO in ARCS
+if {[info exists env(ARCS)]} {
+  foreach arc $env(ARCS) {
+    lassign [split $arc :] from to
+    set edges [get_timing_edges -from [get_pins u_pbex/$from] -to [get_pins u_pbex/$to]]
+    puts $out [list arc $from $to [llength $edges]]
+  }
+}
 close $out

@@ -74,7 +74,7 @@ set pin_targets {
 # of their own heights, and the map bytes beside the sequencer and parser
 # fence in the north band
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "pbex"}]
-if {$level eq "pbex_revd"} {
+if {$level in {pbex_revd pbex_reve}} {
   set target_utilization   62.0
   set target_west_strip    80.0
   set target_column_gap    80.0

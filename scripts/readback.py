@@ -255,7 +255,7 @@ def die_size(layout):
     return (x1 - x0) / units, (y1 - y0) / units
 
 
-def abstract_check(views, corner, work, layout, ports, threads):
+def abstract_check(views, corner, work, layout, ports, threads, arcs):
     check = f"lef and liberty {corner}"
     liberty = os.path.join(views, f"pbex_{corner}.lib")
     if not os.path.exists(liberty):
@@ -263,12 +263,12 @@ def abstract_check(views, corner, work, layout, ports, threads):
         return
     facts = os.path.join(work, f"pbex_{corner}.pins")
     faults = session("openroad", "abstract_readback.tcl", os.path.join(work, f"pbex_{corner}.abstract.log"), threads,
-                     [facts], VIEWS=views, CORNER=corner, WORK=work)
+                     [facts], VIEWS=views, CORNER=corner, WORK=work, ARCS=" ".join(arcs))
     if not os.path.exists(facts):
         report(check, faults + [f"{facts} is missing"], "")
         return
 
-    size, lef, liberty_ports = None, {}, {}
+    size, lef, liberty_ports, arc_edges = None, {}, {}, {}
     for line in open(facts):
         words = line.split()
         if words[0] == "size":
@@ -277,6 +277,8 @@ def abstract_check(views, corner, work, layout, ports, threads):
             lef[words[1].strip("{}")] = words[2]
         elif words[0] == "liberty":
             liberty_ports[words[1].strip("{}")] = words[2]
+        elif words[0] == "arc":
+            arc_edges[f"{words[1]}:{words[2]}"] = int(words[3])
     # A bus of the Liberty cell is listed with its bits; only the bits count
     buses = {name.split("[")[0] for name in liberty_ports if "[" in name}
     liberty_bits = {name: direction for name, direction in liberty_ports.items() if name not in buses}
@@ -296,8 +298,14 @@ def abstract_check(views, corner, work, layout, ports, threads):
         for name in sorted(set(pins) & set(netlist)):
             if pins[name] != netlist[name]:
                 faults.append(f"{view} pin {name} is {pins[name]}, the netlist's port is {netlist[name]}")
+    for arc in arcs:
+        if arc not in arc_edges:
+            faults.append(f"the session gave no count for the arc {arc}")
+        elif arc_edges[arc] == 0:
+            faults.append(f"Liberty has no timing arc from {arc.replace(':', ' to ')}")
+    arc_text = f", arcs {' '.join(arcs)} present" if arcs else ""
     report(check, faults, f"{len(lef)} signal pins in LEF, Liberty and netlist, same directions, "
-                          f"{size[0] if size else 0:.2f} x {size[1] if size else 0:.2f} um as the die")
+                          f"{size[0] if size else 0:.2f} x {size[1] if size else 0:.2f} um as the die{arc_text}")
 
 
 # ============================================================================
@@ -312,6 +320,7 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["slow", "typ", "fast"])
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--arcs", nargs="*", default=[], help="timing arcs FROM:TO that the Liberty views must have")
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
@@ -325,7 +334,7 @@ def main():
         for mode in args.modes:
             sdc_check(args.views, mode, corner, args.work, args.threads)
         spef_check(args.views, corner, args.work, args.threads)
-        abstract_check(args.views, corner, args.work, args.layout, ports, args.threads)
+        abstract_check(args.views, corner, args.work, args.layout, ports, args.threads, args.arcs)
 
     failed = results.count(False)
     print(f"readback of {args.views}: {results.count(True)} passed, {failed} failed")

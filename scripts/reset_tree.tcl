@@ -6,11 +6,11 @@ source [file join [file dirname [file normalize [info script]]] layout_session.t
 
 set check "reset_tree"
 
-# Revision D's recovery target stands in its sign-off configuration. Other
-# levels are reported only, for comparison.
+# The recovery target of revisions D and E stands in their sign-off
+# configurations. Other levels are reported only, for comparison.
 set level [env_or LEVEL pbex]
 set recovery_limit ""
-if {$level eq "pbex_revd"} {
+if {$level in {pbex_revd pbex_reve}} {
   set recovery_limit [level_target $check $level recovery_slack_min_ns]
 }
 set corner [env_or CORNER slow]

@@ -14,10 +14,10 @@ set utilization_window  1.5
 set target_aspect       1.6
 set aspect_tolerance    0.02
 
-# Revision D fills the chip's smaller slot, and its target was fixed from its
-# first routed database
+# Revisions D and E fill the chip's smaller slot, and the target was fixed from
+# D's first routed database
 set level [env_or LEVEL pbex]
-if {$level eq "pbex_revd"} {
+if {$level in {pbex_revd pbex_reve}} {
   set target_utilization 62.0
 }
 

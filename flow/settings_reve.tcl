@@ -1,0 +1,57 @@
+# ============================================================================
+# settings_reve.tcl : revision E metal-only ECO settings
+# ============================================================================
+
+# Revision D's limits hold for revision E
+set ::HOLD_UNCERTAINTY 0.06
+set ::MAX_TRANSITION   1.0
+set ::clock_tree_built 1
+
+# ============================================================================
+# Ready gating
+# ============================================================================
+
+# D's nets by query: the eq_ready port's output cell, the ready net at its
+# input, the eq_valid port's input buffer, and the copies of the register
+# out_of_reset on the way to the ready logic
+set reve_ready_port     eq_ready
+set reve_valid_port     eq_valid
+set reve_reset_register u_column_writer.out_of_reset
+
+# Spare places timed before the edit, nearest the equalizer pins first
+set reve_places {west_strip_2 west_strip_1}
+
+# Forms of out_of_reset AND (ready OR NOT eq_valid), each with the spares it
+# takes from one place. The output either feeds D's output cell (cell) or
+# drives the port with D's output cell left unloaded (port).
+#   mux   one multiplexer, select eq_valid, ready on 1, out_of_reset on 0
+#   aoi   one AND-OR-invert gate on NOT ready, eq_valid and NOT out_of_reset
+#   nor   NOR of (NOR of ready and NOT eq_valid) and NOT out_of_reset
+#   gate  each flag ANDed with eq_valid ahead of its ready multiplexer's
+#         select, so that D's ready logic picks out_of_reset between beats
+set reve_forms {
+  mux  {sg13g2_mux2_1_0}
+  aoi  {sg13g2_a21oi_1_0}
+  nor  {sg13g2_nor2_1_0 sg13g2_nor2_1_1 sg13g2_inv_1_0}
+  gate {sg13g2_nand2_1_0 sg13g2_nand2_1_1 sg13g2_nor2_1_0 sg13g2_inv_1_2}
+}
+set reve_outputs {cell port}
+
+# Signal wire capacitance of the platform, in pF/um, for the estimate
+set file [open $rc_script]
+regexp -line {set_wire_rc -signal .*-capacitance\s+(\S+)} [read $file] -> wire_capacitance_per_um
+close $file
+
+# Form, place and output of the change, chosen from the estimate
+set reve_form   gate
+set reve_place  west_strip_2
+set reve_output cell
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Metal1 to Metal3 and their vias for the changed nets, so that Metal4 and up
+# keep D's masks
+set reve_bottom_layer Metal1
+set reve_top_layer    Metal3
