@@ -505,7 +505,7 @@ RTL_FILES_E = $(shell python3 scripts/design.py files $(DESIGN_E))
 SIGNOFF_RUN_D ?= pbex_revd
 REVE_FORMS    = tclsh <<< 'source flow/settings.tcl; source flow/settings_reve.tcl; \
                   foreach place $$reve_places { foreach form [dict keys $$reve_forms] { \
-                    foreach output [expr {$$form eq "gate" ? "cell" : $$reve_outputs}] { puts "$$form $$place $$output" } } }'
+                    foreach output [expr {[string match gate* $$form] ? "cell" : $$reve_outputs}] { puts "$$form $$place $$output" } } }'
 ESTIMATE_E    := $(BUILD_E)/reports/estimate.rpt
 ESTIMATE_RUN  = BUILD=$(BUILD_E) DEF=$(BUILD_D)/final/pbex.def openroad -exit -no_splash -threads 2 scripts/reve_estimate.tcl
 PARASITICS_D  = $(SIGNOFF_OUT)/$(SIGNOFF_RUN_D)/parasitics
@@ -518,7 +518,7 @@ $(ESTIMATE_E): FORCE
 	    if [ $$form = - ]; then echo "CORNER=$$corner SPEF=$$spef"; \
 	    else echo "CORNER=$$corner SPEF=$$spef FORM=$$form PLACE=$$place OUTPUT=$$output"; fi; \
 	  done; \
-	done | xargs -P 6 -I{} sh -c 'env {} $(ESTIMATE_RUN) > /dev/null 2>&1 || { echo "estimate failed: {}"; exit 1; }'
+	done | xargs -P 4 -I{} sh -c 'env {} $(ESTIMATE_RUN) > /dev/null 2>&1 || { echo "estimate failed: {}"; exit 1; }'
 	cd $(BUILD_E)/reports && cat estimate_revd_slow.rpt estimate_revd_fast.rpt \
 	  $$(ls estimate_*_slow.rpt estimate_*_fast.rpt | grep -v estimate_revd | sort) > $(notdir $@)
 	cat $@
@@ -556,15 +556,17 @@ $(BUILD_E)/5_eco_edit.odb: $(STAMPS_E)/reve
 	$(STAGE_E) IN_DB=$(FINAL_DB_D) OUT_DB=$@ $(RUN_PNR_LOG) $(BUILD_E)/logs/5_eco_edit.log flow/eco_reve.tcl
 
 $(BUILD_E)/5_eco_scratch.def: $(BUILD_E)/5_eco_edit.odb
-	$(STAGE_E) IN_DEF=$(BUILD_E)/5_eco_edit.def NETS=$(BUILD_E)/reports/eco_nets.txt OUT_DEF=$@ \
+	$(STAGE_E) IN_DEF=$(BUILD_E)/5_eco_edit.def NETS=$(BUILD_E)/reports/eco_nets.txt \
+	  LEGS=$(BUILD_E)/reports/eco_legs.txt LEG_MAP=$(BUILD_E)/reports/eco_leg_nets.txt OUT_DEF=$@ \
 	  $(RUN_PNR_LOG) $(BUILD_E)/logs/5_eco_scratch.log flow/eco_reve_route.tcl
 
 $(BUILD_E)/5_eco_route.def: $(BUILD_E)/5_eco_scratch.def
-	python3 scripts/def_splice.py $(BUILD_E)/5_eco_edit.def $< $(BUILD_E)/reports/eco_nets.txt $@
+	python3 scripts/def_splice.py $(BUILD_E)/5_eco_edit.def $< $(BUILD_E)/reports/eco_nets.txt \
+	  $(BUILD_E)/reports/eco_leg_nets.txt $@
 
 $(FINAL_DB_E): $(BUILD_E)/5_eco_route.def
 	@mkdir -p $(@D)
-	$(STAGE_E) IN_DEF=$< OUT_DB=$@ SCAN_ORDER=$(BUILD_D)/scan_chains.txt \
+	$(STAGE_E) IN_DEF=$< OUT_DB=$@ SCAN_ORDER=$(BUILD_D)/scan_chains.txt NETS=$(BUILD_E)/reports/eco_nets.txt \
 	  $(RUN_PNR_LOG) $(BUILD_E)/logs/eco_finish.log flow/eco_reve_finish.tcl
 	DEF=$(BUILD_E)/final/pbex.def IMAGE=$(BUILD_E)/final/pbex.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash scripts/layout_image.tcl

@@ -21,31 +21,38 @@ foreach inst $cells {
   $inst setDoNotTouch 1
 }
 
-# Each touched net loses all its wire, since the router would otherwise go on
-# from pieces that reach pins that left it. Every such net lies on Metal1 to
-# Metal3 in D, and a net with wire above would be routed there again.
+# A touched net on Metal1 to Metal3 loses all its wire and is routed again
+# whole, since pieces left in place could reach pins that left it. A net with
+# wire above that only gains pins keeps its wire, and a leg from its nearest
+# pin to the new pins is routed on Metal1 to Metal3 instead.
+set top_level [[[ord::get_db_tech] findLayer $reve_top_layer] getRoutingLevel]
+set legs [list]
+set file [open $report_dir/eco_layers_before.txt w]
 foreach net $touched {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
+  set layers [reve_wire_layers $net]
+  puts $file [format "%-24s %s" [$net getName] [expr {[llength $layers] ? $layers : "no wire"}]]
+  set high 0
+  foreach name $layers {
+    set layer [[ord::get_db_tech] findLayer $name]
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+      set high 1
+    }
+  }
+  if {!$high} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
     continue
   }
-  set itr [odb::dbWireShapeItr]
-  $itr begin $wire
-  set shape [odb::dbShape]
-  while {[$itr next $shape]} {
-    if {![$shape isVia]} {
-      set layer [$shape getTechLayer]
-    } elseif {[$shape getTechVia] ne "NULL"} {
-      set layer [[$shape getTechVia] getTopLayer]
-    } else {
-      set layer [[$shape getVia] getTopLayer]
-    }
-    if {[$layer getRoutingLevel] > [[[ord::get_db_tech] findLayer $reve_top_layer] getRoutingLevel]} {
-      error "touched net [$net getName] has wire on [$layer getName], above $reve_top_layer"
-    }
+  if {$net in $cut} {
+    error "touched net [$net getName] loses a pin and has wire above $reve_top_layer"
   }
-  odb::dbWire_destroy $wire
+
+  set new_pins [dict get $reve_new_pins [$net getName]]
+  set anchor [reve_leg_anchor $net $new_pins]
+  lappend legs [list [$net getName] [reve_pin_name $anchor] {*}[lmap iterm $new_pins {reve_pin_name $iterm}]]
 }
+close $file
 
 # ============================================================================
 # Database and records
@@ -54,8 +61,19 @@ foreach net $touched {
 write_db $::env(OUT_DB)
 write_def [file rootname $::env(OUT_DB)].def
 
+# A tie net left with its tie cell alone has no wire to route
+set routed [lsearch -all -inline -not -exact [lmap net $touched {
+  expr {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 ? [$net getName] : ""}
+}] ""]
 set file [open $report_dir/eco_nets.txt w]
-puts $file [join [lsort [lmap net $touched {$net getName}]] \n]
+puts $file [join [lsort $routed] \n]
+close $file
+
+# Nets that keep their wire: net, pin the leg starts from, new pins
+set file [open $report_dir/eco_legs.txt w]
+foreach leg $legs {
+  puts $file $leg
+}
 close $file
 
 set file [open $report_dir/eco_cells.txt w]
@@ -66,6 +84,11 @@ foreach inst $cells {
 }
 close $file
 
-puts "form $reve_form at $reve_place, output to $reve_output: [llength $cells] spares, [llength $touched] nets to route"
+puts "form $reve_form at $reve_place, output to $reve_output: [llength $cells] spares, [llength $touched] nets touched,\
+  [llength $routed] to route"
 puts [exec cat $report_dir/eco_cells.txt]
 puts [exec cat $report_dir/eco_nets.txt]
+puts "legs from kept wires: [llength $legs]"
+foreach leg $legs {
+  puts "  $leg"
+}

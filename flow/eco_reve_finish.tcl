@@ -4,6 +4,7 @@
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 source $flow_dir/settings_reve.tcl
+source $flow_dir/reve_procs.tcl
 
 read_kit_libraries
 read_kit_lefs
@@ -26,6 +27,16 @@ set antennas [check_antennas -report_file $report_dir/eco_final.antenna.rpt]
 if {$antennas > 0} {
   error "$antennas nets break the antenna rules after the ECO"
 }
+
+# Layers of the touched nets' new wires, against D's in the first step
+set file [open $::env(NETS)]
+set touched [split [string trim [read $file]] \n]
+close $file
+set file [open $report_dir/eco_layers_after.txt w]
+foreach name $touched {
+  puts $file [format "%-24s %s" $name [reve_wire_layers [$block findNet $name]]]
+}
+close $file
 
 # ============================================================================
 # Database, DEF, netlist and chains

@@ -52,10 +52,15 @@ proc reve_ready_nets {} {
   return [dict create port $port_net output_cell $output_cell ready $ready ready_n [reve_pin_net $last_gate A]]
 }
 
-# The eq_valid port's own net, ahead of its input buffer, which stays on
-# Metal1 to Metal3 where the buffered net climbs to Metal5
+# The eq_valid port after its input buffer, since sign-off wants a buffer
+# between every port and its logic
 proc reve_valid_net {} {
-  return [[[ord::get_db_block] findBTerm $::reve_valid_port] getNet]
+  set net [[[ord::get_db_block] findBTerm $::reve_valid_port] getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] != 1 || ![string match sg13g2_buf* [reve_master [[lindex $loads 0] getInst]]]} {
+    error "$::reve_valid_port has no input buffer"
+  }
+  return [reve_pin_net [[lindex $loads 0] getInst] X]
 }
 
 # D's two ready multiplexers: the outer one on the frame start flag, and the
@@ -118,6 +123,10 @@ proc reve_distance {iterm x y} {
   return [expr {abs($px - $x) + abs($py - $y)}]
 }
 
+proc reve_pin_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
 proc reve_pin_place {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -153,6 +162,9 @@ proc reve_nearest_copy {copies polarity x y} {
 # Touched nets, and among them those that lost a pin
 proc reve_cut {iterm} {
   set old [$iterm getNet]
+  if {$old ne "NULL" && ![dict exists $::reve_before [$old getName]]} {
+    dict set ::reve_before [$old getName] [reve_net_pins $old]
+  }
   if {$old ne "NULL"} {
     dict set ::reve_touched [$old getName] $old
     dict set ::reve_cut [$old getName] $old
@@ -161,17 +173,39 @@ proc reve_cut {iterm} {
 }
 
 proc reve_rewire {iterm net} {
+  if {![dict exists $::reve_before [$net getName]]} {
+    dict set ::reve_before [$net getName] [reve_net_pins $net]
+  }
   reve_cut $iterm
   $iterm connect $net
   dict set ::reve_touched [$net getName] $net
+  dict lappend ::reve_new_pins [$net getName] $iterm
 }
 
 # Applies one form at one place. Returns the cells used and the nets that it
 # touched.
+proc reve_net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {reve_pin_name $iterm}]]
+}
+
+# A tie net whose spare input was taken off and put back has its pins of D
+# again, and is no touched net
+proc reve_result {cells} {
+  dict for {name net} $::reve_touched {
+    if {[dict exists $::reve_before $name] && [dict get $::reve_before $name] eq [reve_net_pins $net]} {
+      dict unset ::reve_touched $name
+      dict unset ::reve_cut $name
+    }
+  }
+  return [list $cells [dict values $::reve_touched] [dict values $::reve_cut]]
+}
+
 proc reve_apply {form place output} {
   set block [ord::get_db_block]
   set ::reve_touched [dict create]
   set ::reve_cut [dict create]
+  set ::reve_new_pins [dict create]
+  set ::reve_before [dict create]
   set nets [reve_ready_nets]
   set valid [reve_valid_net]
   set copies [reve_register_copies $::reve_reset_register]
@@ -231,23 +265,51 @@ proc reve_apply {form place output} {
       reve_rewire [$second findITerm B] $out_of_reset_n
       set output_pin [$second findITerm Y]
     }
-    gate {
-      lassign $cells frame_nand symbol_nand frame_inverter symbol_inverter
+    gate - gate_mux - gate_buffer - gate_frame_mux - gate_symbol_mux {
       lassign [reve_flag_muxes [dict get $nets ready]] outer inner
-      foreach {mux nand inverter name} [list $outer $frame_nand $frame_inverter frame_start \
-                                             $inner $symbol_nand $symbol_inverter symbol_start] {
+      set left $cells
+
+      # A spare buffer on the eq_valid port's own net gives the gates their
+      # copy of eq_valid, since the port's input buffer drives the long net
+      # into the core
+      if {[string match sg13g2_buf* [reve_master [lindex $left 0]]]} {
+        set buffer [lindex $left 0]
+        set left [lrange $left 1 end]
+        set valid [odb::dbNet_create $block reve_valid]
+        dict set ::reve_cut reve_valid $valid
+        reve_rewire [$buffer findITerm A] [[$block findBTerm $::reve_valid_port] getNet]
+        reve_rewire [$buffer findITerm X] $valid
+      }
+      foreach {mux name} [list $outer frame_start $inner symbol_start] {
         set flag [reve_pin_net $mux S]
-        set gated_n [odb::dbNet_create $block reve_${name}_n]
         set gated [odb::dbNet_create $block reve_$name]
-        dict set ::reve_cut reve_${name}_n $gated_n
         dict set ::reve_cut reve_$name $gated
-        reve_rewire [$nand findITerm A] $flag
-        reve_rewire [$nand findITerm B] $valid
-        reve_rewire [$nand findITerm Y] $gated_n
+        set first [lindex $left 0]
+        set left [lrange $left 1 end]
+
+        # A spare multiplexer is the AND gate alone, with input 0 kept tied.
+        # The flag takes the select, and eq_valid, whose buffer drives the
+        # long net into the core, the faster data input.
+        if {[string match sg13g2_mux2* [reve_master $first]]} {
+          reve_rewire [$first findITerm S] $flag
+          reve_rewire [$first findITerm A1] $valid
+          [$first findITerm A0] connect [dict get $::reve_ties [$first getName]/A0]
+          reve_rewire [$first findITerm X] $gated
+          reve_rewire [$mux findITerm S] $gated
+          continue
+        }
+
+        # Otherwise a NAND and an inverter, where a spare NOR serves as the
+        # inverter with its second input kept tied
+        set inverter [lindex $left 0]
+        set left [lrange $left 1 end]
+        set gated_n [odb::dbNet_create $block reve_${name}_n]
+        dict set ::reve_cut reve_${name}_n $gated_n
+        reve_rewire [$first findITerm A] $flag
+        reve_rewire [$first findITerm B] $valid
+        reve_rewire [$first findITerm Y] $gated_n
         reve_rewire [$inverter findITerm A] $gated_n
         reve_rewire [$inverter findITerm Y] $gated
-
-        # A spare NOR serves as an inverter with its second input kept tied
         if {[string match sg13g2_nor2* [reve_master $inverter]]} {
           [$inverter findITerm B] connect [dict get $::reve_ties [$inverter getName]/B]
         }
@@ -256,7 +318,7 @@ proc reve_apply {form place output} {
       odb::dbNet_destroy $result
       dict unset ::reve_touched reve_ready
       dict unset ::reve_cut reve_ready
-      return [list $cells [dict values $::reve_touched] [dict values $::reve_cut]]
+      return [reve_result $cells]
     }
     default {
       error "no form $form"
@@ -281,7 +343,7 @@ proc reve_apply {form place output} {
       error "no output $output"
     }
   }
-  return [list $cells [dict values $::reve_touched] [dict values $::reve_cut]]
+  return [reve_result $cells]
 }
 
 # ============================================================================
@@ -298,6 +360,40 @@ proc reve_tree_length {net} {
     set box [$bterm getBBox]
     lappend points [list [$box xMin] [$box yMin]]
   }
+  return [reve_span $points]
+}
+
+# The net's own pin nearest the middle of its new pins, where a leg to them
+# starts
+proc reve_leg_anchor {net new_pins} {
+  set x 0
+  set y 0
+  foreach iterm $new_pins {
+    lassign [reve_pin_place $iterm] px py
+    incr x $px
+    incr y $py
+  }
+  set x [expr {$x / [llength $new_pins]}]
+  set y [expr {$y / [llength $new_pins]}]
+  set anchor ""
+  foreach iterm [$net getITerms] {
+    if {$iterm ni $new_pins && ($anchor eq "" || [reve_distance $iterm $x $y] < [reve_distance $anchor $x $y])} {
+      set anchor $iterm
+    }
+  }
+  if {$anchor eq ""} {
+    error "net [$net getName] has no pin of its own to start a leg from"
+  }
+  return $anchor
+}
+
+# Length of that leg, in um
+proc reve_leg_length {net new_pins} {
+  set points [lmap iterm $new_pins {reve_pin_place $iterm}]
+  return [reve_span [linsert $points 0 [reve_pin_place [reve_leg_anchor $net $new_pins]]]]
+}
+
+proc reve_span {points} {
   if {[llength $points] < 2} {
     return 0.0
   }
@@ -323,4 +419,37 @@ proc reve_tree_length {net} {
     set left [lreplace $left $best $best]
   }
   return [expr {$length / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# ============================================================================
+# Layers of a wire
+# ============================================================================
+
+# Routing and cut layers that a net's wire uses
+proc reve_wire_layers {net} {
+  set layers [dict create]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set itr [odb::dbWireShapeItr]
+  $itr begin $wire
+  set shape [odb::dbShape]
+  while {[$itr next $shape]} {
+    if {![$shape isVia]} {
+      dict set layers [[$shape getTechLayer] getName] 1
+      continue
+    }
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+      set via [$shape getVia]
+    }
+    foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+      dict set layers [$layer getName] 1
+    }
+    foreach box [$via getBoxes] {
+      dict set layers [[$box getTechLayer] getName] 1
+    }
+  }
+  return [lsort [dict keys $layers]]
 }

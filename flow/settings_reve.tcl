@@ -27,15 +27,24 @@ set reve_places {west_strip_2 west_strip_1}
 #   mux   one multiplexer, select eq_valid, ready on 1, out_of_reset on 0
 #   aoi   one AND-OR-invert gate on NOT ready, eq_valid and NOT out_of_reset
 #   nor   NOR of (NOR of ready and NOT eq_valid) and NOT out_of_reset
-#   gate  each flag ANDed with eq_valid ahead of its ready multiplexer's
-#         select, so that D's ready logic picks out_of_reset between beats
+#   gate      each flag ANDed with eq_valid ahead of its ready multiplexer's
+#             select, by a NAND and an inverter (a NOR with one input tied
+#             serves as one), so that D's ready logic picks out_of_reset
+#             between beats
+#   gate_mux  the same with the spare multiplexer as the symbol flag's AND
+#   gate_buffer  the same with a spare buffer on the eq_valid port's net as
+#             the gates' copy of eq_valid
 set reve_forms {
-  mux  {sg13g2_mux2_1_0}
-  aoi  {sg13g2_a21oi_1_0}
-  nor  {sg13g2_nor2_1_0 sg13g2_nor2_1_1 sg13g2_inv_1_0}
-  gate {sg13g2_nand2_1_0 sg13g2_nand2_1_1 sg13g2_nor2_1_0 sg13g2_inv_1_2}
+  mux       {sg13g2_mux2_1_0}
+  aoi       {sg13g2_a21oi_1_0}
+  nor       {sg13g2_nor2_1_0 sg13g2_nor2_1_1 sg13g2_inv_1_0}
+  gate      {sg13g2_nand2_1_0 sg13g2_nor2_1_0 sg13g2_nand2_1_1 sg13g2_inv_1_2}
+  gate_mux  {sg13g2_nand2_1_0 sg13g2_nor2_1_0 sg13g2_mux2_1_0}
+  gate_buffer {sg13g2_buf_1_0 sg13g2_nand2_1_0 sg13g2_nor2_1_0 sg13g2_mux2_1_0}
+  gate_frame_mux {sg13g2_mux2_1_0 sg13g2_nand2_1_0 sg13g2_inv_1_2}
+  gate_symbol_mux {sg13g2_nand2_1_0 sg13g2_inv_1_2 sg13g2_mux2_1_0}
 }
-set reve_outputs {cell port}
+set reve_outputs {cell}
 
 # Signal wire capacitance of the platform, in pF/um, for the estimate
 set file [open $rc_script]
@@ -43,7 +52,7 @@ regexp -line {set_wire_rc -signal .*-capacitance\s+(\S+)} [read $file] -> wire_c
 close $file
 
 # Form, place and output of the change, chosen from the estimate
-set reve_form   gate
+set reve_form   gate_symbol_mux
 set reve_place  west_strip_2
 set reve_output cell
 

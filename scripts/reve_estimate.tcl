@@ -23,8 +23,10 @@ set block [ord::get_db_block]
 # ============================================================================
 
 # The form is made of spares in the session alone. Its touched nets are left
-# out of the extraction and carry a spanning tree of their pins at the signal
-# wire capacitance, scaled as the extraction is.
+# out of the extraction and carry, as a lumped load, the spanning tree of
+# their pins at the signal wire capacitance, scaled as the extraction is. A
+# net that only gains pins carries its extracted capacitance and a leg from
+# its nearest pin to the new ones.
 set label "D"
 set wire_lines [list]
 set touched [list]
@@ -33,9 +35,13 @@ if {[info exists ::env(FORM)]} {
   lassign [reve_apply $::env(FORM) $::env(PLACE) $::env(OUTPUT)] cells touched cut
 }
 set parasitics $spef
+set totals [dict create]
 if {[llength $touched]} {
   set parasitics $build/estimate_[pid].spef
-  exec python3 $root/scripts/spef_without.py $spef $parasitics {*}[lmap net $touched {$net getName}]
+  set output [exec python3 $root/scripts/spef_without.py $spef $parasitics {*}[lmap net $touched {$net getName}]]
+  foreach {word name total} [regexp -all -inline -line {^(total) (\S+) (\S+)$} $output] {
+    dict set totals $name $total
+  }
 }
 source $rc_script
 read_spef $parasitics
@@ -49,9 +55,18 @@ if {![info exists scale]} {
   give_up $check "no C_UNIT in $spef"
 }
 foreach net $touched {
-  set length [reve_tree_length $net]
-  lappend wire_lines [format "  %-24s %8.1f um" [$net getName] $length]
-  set_load [expr {$length * $wire_capacitance_per_um * $scale}] [get_nets [$net getName]]
+  set name [$net getName]
+  if {$net ni $cut && [dict exists $totals $name]} {
+    set length [reve_leg_length $net [dict get $reve_new_pins $name]]
+    set load [expr {[dict get $totals $name] + $length * $wire_capacitance_per_um * $scale}]
+    lappend wire_lines [format "  %-24s %8.1f um leg, %.1f fF extracted" $name $length \
+      [expr {1000 * [dict get $totals $name]}]]
+  } else {
+    set length [reve_tree_length $net]
+    set load [expr {$length * $wire_capacitance_per_um * $scale}]
+    lappend wire_lines [format "  %-24s %8.1f um" $name $length]
+  }
+  set_load $load [get_nets $name]
 }
 read_constraints $check
 

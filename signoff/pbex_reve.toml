@@ -86,7 +86,7 @@ extra_rules = false
 recovery_slack_min_ns = "2.0"
 spare_cells_min_pct   = "0.9"
 spare_places_min      = "24"
-spares_used           = "spare_west_strip_2_sg13g2_nand2_1_0 spare_west_strip_2_sg13g2_nand2_1_1 spare_west_strip_2_sg13g2_nor2_1_0 spare_west_strip_2_sg13g2_inv_1_2"
+spares_used           = "spare_west_strip_2_sg13g2_nand2_1_0 spare_west_strip_2_sg13g2_inv_1_2 spare_west_strip_2_sg13g2_mux2_1_0"
 
 # A metal-only change on revision D's routed layout: the same cells in the
 # same places, and the top two signal layers, the grid and their vias as D
@@ -100,7 +100,7 @@ reason = "revision E rewires spare cells in Metal1 to Metal4 alone"
 # Nets that the change may route again, derived in the implementation notes
 [[goal]]
 figure = "nets_rerouted"
-max    = 12
+max    = 10
 
 # Standard-cell area and utilization of revision D, unchanged by the ECO
 [[goal]]
