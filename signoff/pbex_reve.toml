@@ -89,13 +89,13 @@ spare_places_min      = "24"
 spares_used           = "spare_west_strip_2_sg13g2_nand2_1_0 spare_west_strip_2_sg13g2_inv_1_2 spare_west_strip_2_sg13g2_mux2_1_0"
 
 # A metal-only change on revision D's routed layout: the same cells in the
-# same places, and the top two signal layers, the grid and their vias as D
-# has them
+# same places, and every layer from Via3 up as D has it, so that only Metal1
+# to Metal3, Via1 and Via2 may change
 [frozen]
 start  = "build/pbex_revd/final/pbex.def"
 keep   = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal5", "TopMetal1", "TopMetal2", "Via4", "TopVia1", "TopVia2"]
-reason = "revision E rewires spare cells in Metal1 to Metal4 alone"
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "revision E rewires spare cells in Metal1 to Metal3 and their vias alone"
 
 # Nets that the change may route again, derived in the implementation notes
 [[goal]]
