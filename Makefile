@@ -541,7 +541,7 @@ reve-synth: $(BUILD_E)/synth/pbex.v
 # and their wiring put into the edited DEF, read back and checked. One stamp
 # covers them, the picture and the GDS.
 ECO_E        := flow/eco_reve.tcl flow/eco_reve_route.tcl flow/eco_reve_finish.tcl flow/reve_procs.tcl \
-                flow/settings_reve.tcl scripts/def_splice.py
+                flow/settings_reve.tcl scripts/def_trim.py scripts/def_splice.py
 FINAL_DB_E   := $(BUILD_E)/final/pbex.odb
 FINAL_GDS_E  := $(BUILD_E)/final/pbex.gds
 VIEWS_E      := $(BUILD_E)/views
@@ -555,13 +555,17 @@ $(STAMPS_E)/reve: $(DESIGN_D) FORCE
 $(BUILD_E)/5_eco_edit.odb: $(STAMPS_E)/reve
 	$(STAGE_E) IN_DB=$(FINAL_DB_D) OUT_DB=$@ $(RUN_PNR_LOG) $(BUILD_E)/logs/5_eco_edit.log flow/eco_reve.tcl
 
-$(BUILD_E)/5_eco_scratch.def: $(BUILD_E)/5_eco_edit.odb
-	$(STAGE_E) IN_DEF=$(BUILD_E)/5_eco_edit.def NETS=$(BUILD_E)/reports/eco_nets.txt \
+# Nets that lose a pin and keep wire above Metal3 are cut back in the DEF
+$(BUILD_E)/5_eco_trim.def: $(BUILD_E)/5_eco_edit.odb
+	python3 scripts/def_trim.py $(BUILD_E)/5_eco_edit.def $(KIT_LEF)/sg13g2_tech.lef $(BUILD_E)/reports/eco_trims.txt $@
+
+$(BUILD_E)/5_eco_scratch.def: $(BUILD_E)/5_eco_trim.def
+	$(STAGE_E) IN_DEF=$< NETS=$(BUILD_E)/reports/eco_nets.txt \
 	  LEGS=$(BUILD_E)/reports/eco_legs.txt LEG_MAP=$(BUILD_E)/reports/eco_leg_nets.txt OUT_DEF=$@ \
 	  $(RUN_PNR_LOG) $(BUILD_E)/logs/5_eco_scratch.log flow/eco_reve_route.tcl
 
 $(BUILD_E)/5_eco_route.def: $(BUILD_E)/5_eco_scratch.def
-	python3 scripts/def_splice.py $(BUILD_E)/5_eco_edit.def $< $(BUILD_E)/reports/eco_nets.txt \
+	python3 scripts/def_splice.py $(BUILD_E)/5_eco_trim.def $< $(BUILD_E)/reports/eco_nets.txt \
 	  $(BUILD_E)/reports/eco_leg_nets.txt $@
 
 $(FINAL_DB_E): $(BUILD_E)/5_eco_route.def

@@ -261,8 +261,8 @@ or in a run record.
      - Revision B's worst hold with its 60 ps of uncertainty is 19 ps, in shift mode from ``scan_in[7]`` to the first flop of the AXI chain; the flow repairs hold in the functional mode alone, so shift-mode port paths keep what placement gives them
      - Met at sign-off. Revision C's stage repairs hold in shift mode as well, and so does revision D's flow
    * - W-13
-     - The four-state reset run on a routed netlist, with the kit's cell models, reports ``eq_ready`` unknown from checked cycle 33, on revision C's netlist and on revision D's alike, where the same run on the RTL of either passes
-     - The cause was not traced. The project's four-state check runs on the RTL, and sign-off simulates every netlist from random starts
+     - The four-state reset run on a routed netlist, with the kit's cell models, reports ``eq_ready`` unknown from checked cycle 33 on the netlists of revisions A, B, C and D, where the same run on the RTL of each passes. Traced cell by cell on D's netlist, the unknown comes from the multiplexer that selects the frame-start branch on ``eq_frame_start``, which the run leaves unknown while ``eq_valid`` is low; its inputs differ once the first frame-start beat has made the frame-start branch low while ``out_of_reset`` is high. The RTL's ``if`` takes its ``else`` branch on an unknown flag
+     - Closed in revision E, whose ``eq_ready`` follows ``out_of_reset`` while ``eq_valid`` is low: its four-state run passes on the RTL and on the routed netlist. Revisions A to D keep the weakness and ship as released. The trace and the runs on all five netlists are in section 1 of the run record "Run 20261221-reve: revision E, a metal-only ECO on revision D"
    * - W-14
      - Revision D's global routing keeps revision A's reserve but ends one track over it on one edge, at the north edge of channel B beside the lane select's strip, after 13 floorplan trials; its fences lengthen the routed wires by 23%
      - Detailed routing ends with no violation. The trials and the fences' cost are in section 3 of the run record "Run 20261221-revd: revision D and the four-level build". Its section 10 (Demappers by region) finds 97,183 um2 of the unfenced demappers in the channels and 79,699 um2 east of the lane select, whose 158 mm of lane data and LLR nets cross the channel mouths twice. Revision E, a metal-only ECO, keeps this placement
@@ -360,7 +360,7 @@ run 20261221-revd (``runs/20261221-revd.rst``).
      - Serious
      - If the packer's whole beat, skid and output registers lose their reset, ``llr_burst`` and ``llr_last`` are unknown until the first beat, and the four-state reset run fails for good
      - Only the 144 data bits lose their reset; the tag and last fields keep it
-     - Four-state reset run on D's RTL (``make xprop``), and sign-off's gate-level runs of the bench from random starts on D's netlists. The four-state run on a routed netlist reports ``eq_ready`` unknown from checked cycle 33 on revision C's netlist and on D's alike; its cause was not traced, so the netlist run is not counted (W-13)
+     - Four-state reset run on D's RTL (``make xprop``), and sign-off's gate-level runs of the bench from random starts on D's netlists. The four-state run on a routed netlist reports ``eq_ready`` unknown from checked cycle 33 on the netlists of A to D, a cause outside this item that revision E traces and closes (W-13)
      - Passed on RTL
    * - RD-4
      - Serious
@@ -373,4 +373,47 @@ run 20261221-revd (``runs/20261221-revd.rst``).
      - The plan gave revision A's worst path as the reset, where its worst setup path is ``eq_symbol_start`` to ``eq_ready`` at +0.431 ns and its recovery slack was not recorded
      - Revision A's recovery slack is read again from the same run as D's, and D's target is at least 2 ns at the slow corner
      - ``make reset-tree`` on revisions A and D in run 20261221-revd
+     - Passed
+
+8. Review of revision E
+=======================
+
+The plan's section on revision E was reviewed before any edit, by reviewers
+who had the requirements, the plan and the released project. The plan was
+then changed as below. The status is that of run 20261221-reve (run record
+"Run 20261221-reve: revision E, a metal-only ECO on revision D").
+
+.. list-table:: Review of revision E
+   :header-rows: 1
+   :widths: 6 7 30 27 20 10
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - RE-1
+     - Serious
+     - The plan used 4.1 ns of output delay for ``eq_ready``, where the constraints give the ``eq_`` outputs 3.2 ns, so the path has 1.467 ns. D's sign-off leaves +0.529 ns on it from ``eq_symbol_start``, and a spare multiplexer with 115 to 155 um of new wire on each leg can use it up, with no cell to resize or move afterwards
+     - Budget corrected; the connection timed on D's extracted layout before any edit, and the gates chosen by that timing; a miss after three attempts listed
+     - The estimate of every form at two spare places (``make reve-estimate``), in the run record beside E's sign-off slack on every ``eq_`` input to ``eq_ready``
+     - Open: the best of six built forms misses by 0.036 ns from ``eq_valid``, listed in ``signoff/pending``
+   * - RE-2
+     - Serious
+     - A same-cycle path from ``eq_valid`` to ``eq_ready`` can close a loop in a chip whose equalizer raises ``eq_valid`` only while ``eq_ready`` is high; such a source works with D
+     - E's interface notes state the valid/ready rule and the new arc, E's Liberty views carry it, and the integration notes make the absence of a path from ``eq_ready`` to ``eq_valid`` a condition for replacing D with E
+     - ``make reve-views-readback``, which fails unless each Liberty view has the arc (seen to fail on D's views), and the integration notes, section 7
+     - Passed
+   * - RE-3
+     - Minor
+     - D's spares check reports every spare input not driven by a tie cell as a fault, so a used spare fails it, and it cannot list used and free spares
+     - The check takes the used spares from the level's configuration, reports them as used and holds the rest to D's targets; ``spares.txt`` marks each spare used or free
+     - ``make spares`` on E's layout, seen to fail with one used spare left off the list
+     - Passed
+   * - RE-4
+     - Minor
+     - A bench case that compares ``eq_ready`` with ``out_of_reset`` reads a register that the flat netlist does not name, so it would not elaborate in sign-off's gate-level runs
+     - The case predicts ``eq_ready`` from the ports alone: low from ``rst_n`` falling until the third ``clk`` edge after ``rst_n`` rises, high after that, while ``eq_valid`` is low
+     - The idle-ready case of E's bench, seen to fail on D's RTL, and sign-off's gate-level runs of E's bench on E's netlist
      - Passed

@@ -49,6 +49,11 @@ layout of specification section 5.2.
 symbols, so a DL-MAP that arrives late stalls the equalizer and corrupts
 nothing.
 
+The equalizer must raise ``eq_valid`` without waiting for ``eq_ready``. In
+revision E ``eq_ready`` depends on ``eq_valid`` in the same cycle (section 7),
+and a source whose ``eq_valid`` waits on ``eq_ready`` would close a
+combinational loop through the block.
+
 3. Software
 ===========
 
@@ -202,7 +207,7 @@ Memory test is not part of this block. Each SRAM's BIST port is tied inactive,
 its ``A_DLY`` pin is tied high as the macro's datasheet asks, and its byte
 masks are tied to all ones.
 
-7. Revisions A to D
+7. Revisions A to E
 ===================
 
 Revision B is a timing ECO on revision A's routed database. It holds revision
@@ -280,3 +285,43 @@ take the items below into account.
 
 Software, registers and test patterns follow revision C, except that scan
 patterns must be generated for revision D's own chains.
+
+Revision E is a metal-only ECO on revision D's routed database, with the same
+cells in the same places, revision D's masks from Metal5 up and its outline,
+pins, pin order, clocks, scan chains and limits. It changes ``eq_ready``
+between beats alone. While ``eq_valid`` is low, revision D's ``eq_ready``
+follows the two start flags in the same cycle, so in a gate-level simulation
+it is unknown whenever the equalizer leaves its flags unknown between beats,
+and in silicon it toggles with idle flags. Revision E gives ``eq_ready`` the
+value of the core's reset state while ``eq_valid`` is low: low from
+``rst_n`` falling until the third rising edge of ``clk`` after ``rst_n``
+rises, and high after that. While ``eq_valid`` is high it is revision D's, so
+every transfer is the same.
+
+This adds a same-cycle timing arc from ``eq_valid`` to ``eq_ready``, which
+revision E's Liberty views carry beside the arcs from ``eq_frame_start`` and
+``eq_symbol_start``. Revision E can replace revision D only where the chip's
+timing finds no path from ``eq_ready`` back to ``eq_valid``, since such a path
+would close a combinational loop through the equalizer. The chip's timing of
+the ``eq_`` ports must be run again with revision E's views, as the gates cost
+port-to-port slack. With the specification's budgets of 3.2 ns each way,
+revision E misses the path from ``eq_valid`` to ``eq_ready`` by 36 ps at the
+slow corner, so it is not signed off. A chip that gives the equalizer's
+``eq_valid`` or the sampling of ``eq_ready`` 40 ps more than those budgets
+meets it.
+
+.. table:: What differs in revision E
+
+   ==========================  ====================================================
+   Item                        Revision E
+   ==========================  ====================================================
+   ``eq_ready`` between beats  ``out_of_reset`` of the core, whatever the flags
+   Arcs to ``eq_ready``        From ``eq_valid``, ``eq_frame_start`` and
+                               ``eq_symbol_start``
+   Masks                       Metal1 to Metal3, Via1 and Via2 differ from
+                               revision D, the rest are revision D's
+   Spares                      Three of the 408 are used; ``spares.txt`` beside
+                               the final DEF marks each used or free
+   ==========================  ====================================================
+
+Software, registers, scan chains and test patterns are revision D's.

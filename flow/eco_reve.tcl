@@ -27,6 +27,7 @@ foreach inst $cells {
 # pin to the new pins is routed on Metal1 to Metal3 instead.
 set top_level [[[ord::get_db_tech] findLayer $reve_top_layer] getRoutingLevel]
 set legs [list]
+set trims [list]
 set file [open $report_dir/eco_layers_before.txt w]
 foreach net $touched {
   set layers [reve_wire_layers $net]
@@ -44,8 +45,11 @@ foreach net $touched {
     }
     continue
   }
+  # A net that loses a pin keeps its wire above, cut back from the pins that
+  # left it
   if {$net in $cut} {
-    error "touched net [$net getName] loses a pin and has wire above $reve_top_layer"
+    lappend trims $net
+    continue
   }
 
   set new_pins [dict get $reve_new_pins [$net getName]]
@@ -63,10 +67,37 @@ write_def [file rootname $::env(OUT_DB)].def
 
 # A tie net left with its tie cell alone has no wire to route
 set routed [lsearch -all -inline -not -exact [lmap net $touched {
-  expr {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 ? [$net getName] : ""}
+  expr {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && $net ni $trims ? [$net getName] : ""}
 }] ""]
 set file [open $report_dir/eco_nets.txt w]
 puts $file [join [lsort $routed] \n]
+close $file
+
+# Pin shapes of the nets to cut back, the pins that left and those kept
+proc pin_lines {net kind iterms} {
+  set lines [list]
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    lappend lines [list [$net getName] $kind [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $lines
+}
+
+set file [open $report_dir/eco_trims.txt w]
+foreach net $trims {
+  set freed [list]
+  foreach name [dict get $reve_before [$net getName]] {
+    regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    if {[$iterm getNet] ne $net} {
+      lappend freed $iterm
+    }
+  }
+  foreach line [concat [pin_lines $net freed $freed] [pin_lines $net kept [$net getITerms]]] {
+    puts $file [join $line " "]
+  }
+}
 close $file
 
 # Nets that keep their wire: net, pin the leg starts from, new pins
@@ -88,7 +119,7 @@ puts "form $reve_form at $reve_place, output to $reve_output: [llength $cells] s
   [llength $routed] to route"
 puts [exec cat $report_dir/eco_cells.txt]
 puts [exec cat $report_dir/eco_nets.txt]
-puts "legs from kept wires: [llength $legs]"
+puts "legs from kept wires: [llength $legs], wires cut back: [llength $trims]"
 foreach leg $legs {
   puts "  $leg"
 }

@@ -40,7 +40,7 @@ set reve_forms {
   nor       {sg13g2_nor2_1_0 sg13g2_nor2_1_1 sg13g2_inv_1_0}
   gate      {sg13g2_nand2_1_0 sg13g2_nor2_1_0 sg13g2_nand2_1_1 sg13g2_inv_1_2}
   gate_mux  {sg13g2_nand2_1_0 sg13g2_nor2_1_0 sg13g2_mux2_1_0}
-  gate_buffer {sg13g2_buf_1_0 sg13g2_nand2_1_0 sg13g2_nor2_1_0 sg13g2_mux2_1_0}
+  gate_buffer {sg13g2_buf_1_0 sg13g2_nand2_1_0 sg13g2_inv_1_2 sg13g2_mux2_1_0}
   gate_frame_mux {sg13g2_mux2_1_0 sg13g2_nand2_1_0 sg13g2_inv_1_2}
   gate_symbol_mux {sg13g2_nand2_1_0 sg13g2_inv_1_2 sg13g2_mux2_1_0}
 }
