@@ -454,17 +454,6 @@ revd-sim: $(DESIGN_D)
 	    $$plusargs +period_ns=8.1169 || exit 1; \
 	done
 
-ci-signoff-reve: reve-source
-	signoff run signoff/pbex_reve.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_reve
-
-# E's routed layout before the whole run, since E is never placed alone
-reve-early: $(FINAL_DB_E)
-	signoff run signoff/pbex_reve.toml --early $(BUILD_E)/final/pbex.def --out $(SIGNOFF_OUT)/early_reve
-
-# The four-state reset run on E's RTL
-reve-xprop: reve-source
-	$(MAKE) --no-print-directory xprop XPROP_RTL="$(RTL_FILES_E)"
-
 ci-signoff-revd: revd-source
 	signoff run signoff/pbex_revd.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_revd
 
@@ -639,6 +628,18 @@ reve-case-on-revd: $(DESIGN_D) $(DESIGN_E)
 	  +test=backpressure +period_ns=8.1169 > $(BUILD_E)/logs/case_on_revd.log 2>&1 || true
 	grep -m3 "between beats" $(BUILD_E)/logs/case_on_revd.log
 	grep -q "BENCH FAIL" $(BUILD_E)/logs/case_on_revd.log
+
+# E's bench under sign-off, its four-state run and its early run, for CI
+ci-signoff-reve: reve-source
+	signoff run signoff/pbex_reve.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_reve
+
+# E's routed layout before the whole run, since E is never placed alone
+reve-early: $(FINAL_DB_E)
+	signoff run signoff/pbex_reve.toml --early $(BUILD_E)/final/pbex.def --out $(SIGNOFF_OUT)/early_reve
+
+# The four-state reset run on E's RTL
+reve-xprop: reve-source
+	$(MAKE) --no-print-directory xprop XPROP_RTL="$(RTL_FILES_E)"
 
 # ============================================================================
 # Hand-off views read back, and the figures of the run records
