@@ -474,7 +474,7 @@ $(shell mkdir -p $(BUILD_E)/logs $(STAMPS_E))
 
 .PHONY: reve-source reve-sim reve-estimate reve-synth reve reve-views reve-equivalence signoff-reve \
         ci-signoff-reve reve-xprop reve-early xprop-netlist xprop-trace reve-views-readback reve-views-figures \
-        reve-case-on-revd
+        reve-case-on-revd reve-masks
 
 $(STAMPS_E)/source: FORCE
 	@$(STAMP) $@ $(PATCH_C) $(PATCH_D) $(PATCH_E) scripts/apply_eco.py $(RTL_FILES) $(BENCH_FILES) design.json \
@@ -628,6 +628,14 @@ reve-case-on-revd: $(DESIGN_D) $(DESIGN_E)
 	  +test=backpressure +period_ns=8.1169 > $(BUILD_E)/logs/case_on_revd.log 2>&1 || true
 	grep -m3 "between beats" $(BUILD_E)/logs/case_on_revd.log
 	grep -q "BENCH FAIL" $(BUILD_E)/logs/case_on_revd.log
+
+# Masks that differ between D's and E's GDS, with a picture of the change
+# beside the equalizer pins
+REVE_WINDOW := 0 560 110 720
+
+reve-masks: revd $(FINAL_GDS_E)
+	klayout -zz -rd before=$(BUILD_D)/final/pbex.gds -rd after=$(FINAL_GDS_E) -rd report=$(BUILD_E)/reports/masks.txt \
+	  -rd image=$(BUILD_E)/reports/change.png -rd window="$(REVE_WINDOW)" -r scripts/mask_changes.py
 
 # E's bench under sign-off, its four-state run and its early run, for CI
 ci-signoff-reve: reve-source
