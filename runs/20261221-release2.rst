@@ -1,6 +1,6 @@
-=================================
+==================================
 Run 20261221-release2: release 2.0
-=================================
+==================================
 
 A fresh clone of commit f159242 was built from an empty build folder by
 ``make signoff SIGNOFF_FLAGS=--release THREADS=8``, which synthesized, placed

@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Run 20261221-revd: revision D and the four-level build
-=====================================================
+======================================================
 
 A clean checkout of commit 9a3a555 was built from an empty build folder by
 ``make signoff SIGNOFF_FLAGS=--record THREADS=8``. It synthesized, placed and

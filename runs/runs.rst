@@ -55,6 +55,29 @@ the utilization target. Its figures were recorded and then renewed by run
 20261221-revd, which also rebuilt revisions A, B and C equal to run
 20261221-revc.
 
+The runs of revision E start from revision D's routed layout of run
+20261221-revd, rebuilt equal to it, and change no cell. Their overflow and
+DRC columns give the router's markers in the scratch session of the change.
+
+.. table:: Runs of revision E
+
+   =========================  ========  ===========  =========  =========  ========  ==========  =======  ===========  =====================================
+   Run                        Commit    Stage        WNS (ns)   TNS (ns)   Hold      Overflow    DRC      Area (um2)   Record
+   =========================  ========  ===========  =========  =========  ========  ==========  =======  ===========  =====================================
+   20261221-reve-port         none      sign-off     +0.099     0          +0.054    n/a         0        671,132      ``20261221-reve.rst``, section 3
+   20261221-reve-trials       none      sign-off     see rec.   see rec.   +0.054    n/a         n/a      671,132      ``20261221-reve.rst``, section 3
+   20261221-reve              f5a4846   sign-off     -0.036     -0.036     +0.054    n/a         0        671,132      ``20261221-reve.rst``
+   =========================  ========  ===========  =========  =========  ========  ==========  =======  ===========  =====================================
+
+Run 20261221-reve-port was the first whole sign-off of revision E, in the
+work tree, with ``eq_valid`` taken from the port's own net; it failed only the
+port buffer item of ``electrical`` and the record check, which had no row for
+the level yet. The trials of section 3 of the record each built one
+form of the change in a folder of its own and timed it with ``--only slack``;
+their forms were set in ``flow/settings_reve.tcl`` beside the build and not
+committed. Run 20261221-reve rebuilt all five levels from a clean checkout,
+with revisions A to D equal to release 2.0, and recorded ``runs/signoff.csv``.
+
 Run 20261220-handoff wrote, read back and timed the hand-off views of both
 revisions of run 20261220-regions (``20261220-handoff.rst``).
 

@@ -57,3 +57,17 @@ pbex_revd,setup_slack_ns,0.409786
 pbex_revd,synth_cells,32816
 pbex_revd,timed_endpoints,28164
 pbex_revd,wire_length_um,3.47854e+06
+pbex_reve,bench_drain_cycles,720
+pbex_reve,cell_area_um2,671132
+pbex_reve,core_area_um2,3.09612e+06
+pbex_reve,die_area_um2,3.1751e+06
+pbex_reve,excepted_endpoints,48
+pbex_reve,exceptions,12
+pbex_reve,hold_slack_ns,0.054062
+pbex_reve,max_delays_ns,8.1169
+pbex_reve,period_ns,8.1169
+pbex_reve,power_mw,38.402
+pbex_reve,setup_slack_ns,-0.036477
+pbex_reve,synth_cells,32857
+pbex_reve,timed_endpoints,28164
+pbex_reve,wire_length_um,3.47932e+06

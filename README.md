@@ -12,111 +12,140 @@ database, and revision C is a functional ECO on revision B's routed database
 that rejects DL-MAPs whose rectangles share a slot or cover the FCH. Revision D
 carries revision C's function into a smaller chip: it is built again from RTL
 in a die of 3,175,097 um2, 16% smaller than revision A's, with standard-cell
-area recovered and spare cells for a later metal-only change.
+area recovered and spare cells for a later metal-only change. Revision E is
+that change, on revision D's routed database: three of D's spare cells gate
+the selects of the `eq_ready` multiplexers with `eq_valid`, so that `eq_ready`
+follows the core's reset alone between beats, wired on Metal1 to Metal3.
 
-![Routed layout of revision D, run 20261221-revd](runs/20261221-revd/layout.png)
+![Routed layout of revision E, run 20261221-reve](runs/20261221-reve/layout.png)
 
-The picture shows revision D: the eight column SRAMs in two macro columns and
-four rows in the west and centre, the burst table in the north-east corner,
-the sequencer and parser above the array, the lane select in a strip east of
-the array with the packer and demappers beside it, and the read buses that
-run along the two channels.
+The picture shows revision E, whose cells and upper layers are revision D's:
+the eight column SRAMs in two macro columns and four rows in the west and
+centre, the burst table in the north-east corner, the sequencer and parser
+above the array, the lane select in a strip east of the array with the packer
+and demappers beside it, and the read buses that run along the two channels.
+`runs/20261221-reve/change.png` shows E's new wiring (red) and the wiring it
+removed (blue) beside the equalizer pins.
 
 ## Targets and results
 
-The figures below come from run 20261221-revd: one `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit 9a3a555, which rebuilt
-all four revisions and recorded `runs/signoff.csv` (`runs/20261221-revd.rst`).
-Revisions A, B and C came out byte for byte equal to the layouts of release
-1.1 (run 20261221-revc, code of commit f51eea0). (o) marks the project's own
-scripts. Placed cells include the scan flops, the clock trees, hold and port
-buffers and the tie cells.
+The figures below come from run 20261221-reve: one `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit f5a4846, which rebuilt
+all five revisions and recorded `runs/signoff.csv` (`runs/20261221-reve.rst`).
+Revisions A to D came out byte for byte equal to the layouts of release 2.0
+(run 20261221-revd, code of commit 9a3a555), and their figures are those of
+release 2.0. (o) marks the project's own scripts. Placed cells include the
+scan flops, the clock trees, hold and port buffers and the tie cells. The
+figure in bold misses its target.
 
-| Target | Limit (A; others where they differ) | Revision A | Revision B | Revision C | Revision D | Source |
-|---|---|---|---|---|---|---|
-| Core clock, setup | 123.2 MHz (8.1169 ns), 250 ps uncertainty | WNS +0.431 ns | WNS +0.431 ns | WNS +0.431 ns | WNS +0.410 ns | sign-off slack |
-| AXI clock | 61.6 MHz, synchronous 2:1 | met | met | met | met | sign-off slack |
-| Hold | 40 ps; B to D 60 ps uncertainty, both corners | WNS +0.039 ns | WNS +0.019 ns | WNS +0.052 ns | WNS +0.054 ns | sign-off slack |
-| Max transition | 1.5 ns; B to D 1.0 ns | met | met, worst 0.785 ns | met, worst 0.785 ns | met | sign-off electrical |
-| Core insertion delay (o) | 2.7 ns | 2.315 ns slow, 1.006 ns fast | 2.315 ns slow, 1.006 ns fast | 2.319 ns slow, 1.008 ns fast | 1.981 ns slow, 0.837 ns fast | `make clock-tree` |
-| Core skew (o) | 0.6 ns | 0.502 ns slow, 0.266 ns fast | 0.497 ns slow, 0.268 ns fast | 0.500 ns slow, 0.269 ns fast | 0.472 ns slow, 0.221 ns fast | `make clock-tree` |
-| Port delays | eq 3.2, map 4.1, llr 4.1, AXI 7.3 ns | met | met | met | met | sign-off slack, sdc |
-| Hold-buffer area (o) | under 10% of cell area | 0.84% | 0.85% | 0.85% | 0.82% | `make hold-buffers` |
-| Die | A 1.6:1; D at most 3,200,000 um2 at 1.6:1 | 3,764,673 um2 | same | same | 3,175,097 um2 | sign-off goal |
-| Utilization (o) | 53%; D 62% | 53.00% | 53.04% | 53.13% | 62.09% | `make utilization` |
-| Core aspect (o) | 1.6:1 | 1.601:1 | 1.601:1 | 1.601:1 | 1.600:1 | `make utilization` |
-| Standard-cell area | D at most 680,000 um2 | 698,199 um2 | 699,965 um2 | 703,216 um2 | 671,132 um2 | sign-off goal |
-| Core reset recovery (o) | D at least 2 ns, slow corner | +1.086 ns | not measured | not measured | +4.926 ns | `make reset-tree` |
-| Spares (o) | D about 1% of cells, every region | none | none | none | 408 cells (1.00%), 24 places | `make spares` |
-| Static IR drop | 3% a rail | 0.165% (1.98 mV) | 0.164% | 0.164% | 0.226% (2.71 mV) | sign-off ir |
-| ECO edits | B at most 3%; C at most 1.0% | n/a | 1.15% | 0.87% | n/a | sign-off frozen, goal |
-| Throughput | two PUSC columns in 720 cycles | 720 cycles | same RTL | 720 cycles | 720 cycles | bench `drain_cycles` |
-| Gather latency | 8 cycles | 7 cycles | same RTL | 7 cycles | 7 cycles | RTL assertion, every bench run |
-| Mutants | 85% caught | 26 of 30 | same bench | 26 of 30 | 28 of 30 | sign-off mutants |
-| Cells | about 31,000 placed | 41,816 placed, 33,110 synthesized | 41,892 placed | 42,259 placed, 33,128 synthesized | 40,995 placed, 32,816 synthesized | sign-off size |
-| DRC, LVS | clean | 0 markers, passed | 0 markers, passed | 0 markers, passed | 0 markers, passed | sign-off drc, lvs |
+| Target | Limit (A; others where they differ) | Revision A | Revision B | Revision C | Revision D | Revision E | Source |
+|---|---|---|---|---|---|---|---|
+| Core clock, setup | 123.2 MHz (8.1169 ns), 250 ps uncertainty | WNS +0.431 ns | WNS +0.431 ns | WNS +0.431 ns | WNS +0.410 ns | **WNS -0.036 ns**, `eq_valid` to `eq_ready` | sign-off slack |
+| AXI clock | 61.6 MHz, synchronous 2:1 | met | met | met | met | met | sign-off slack |
+| Hold | 40 ps; B to E 60 ps uncertainty, both corners | WNS +0.039 ns | WNS +0.019 ns | WNS +0.052 ns | WNS +0.054 ns | WNS +0.054 ns | sign-off slack |
+| Max transition | 1.5 ns; B to E 1.0 ns | met | met, worst 0.785 ns | met, worst 0.785 ns | met | met | sign-off electrical |
+| Core insertion delay (o) | 2.7 ns | 2.315 ns slow, 1.006 ns fast | 2.315 ns slow, 1.006 ns fast | 2.319 ns slow, 1.008 ns fast | 1.981 ns slow, 0.837 ns fast | 1.981 ns slow, 0.837 ns fast | `make clock-tree` |
+| Core skew (o) | 0.6 ns | 0.502 ns slow, 0.266 ns fast | 0.497 ns slow, 0.268 ns fast | 0.500 ns slow, 0.269 ns fast | 0.472 ns slow, 0.221 ns fast | 0.472 ns slow, 0.221 ns fast | `make clock-tree` |
+| Port delays | eq 3.2, map 4.1, llr 4.1, AXI 7.3 ns | met | met | met | met | **missed** from `eq_valid` to `eq_ready` by 0.036 ns, others met | sign-off slack, sdc |
+| Hold-buffer area (o) | under 10% of cell area | 0.84% | 0.85% | 0.85% | 0.82% | 0.82% | `make hold-buffers` |
+| Die | A 1.6:1; D, E at most 3,200,000 um2 at 1.6:1 | 3,764,673 um2 | same | same | 3,175,097 um2 | 3,175,097 um2 | sign-off goal |
+| Utilization (o) | 53%; D, E 62% | 53.00% | 53.04% | 53.13% | 62.09% | 62.09% | `make utilization` |
+| Core aspect (o) | 1.6:1 | 1.601:1 | 1.601:1 | 1.601:1 | 1.600:1 | 1.600:1 | `make utilization` |
+| Standard-cell area | D, E at most 680,000 um2 | 698,199 um2 | 699,965 um2 | 703,216 um2 | 671,132 um2 | 671,132 um2 | sign-off goal |
+| Core reset recovery (o) | D, E at least 2 ns, slow corner | +1.086 ns | not measured | not measured | +4.926 ns | +4.926 ns | `make reset-tree` |
+| Spares (o) | D about 1% of cells, every region; E keeps D's targets on the free ones | none | none | none | 408 cells (1.00%), 24 places | 3 used, 405 free (0.99%), 24 places | `make spares` |
+| Static IR drop | 3% a rail | 0.165% (1.98 mV) | 0.164% | 0.164% | 0.226% (2.71 mV) | 0.226% (2.71 mV) | sign-off ir |
+| ECO edits | B at most 3%; C at most 1.0%; E no cell, at most 10 nets rerouted, Via3 and up unchanged | n/a | 1.15% | 0.87% | n/a | 0 cells, 9 nets, 5 masks (Metal1 to Metal3, Via1, Via2) | sign-off frozen, goal; `make reve-masks` |
+| Throughput | two PUSC columns in 720 cycles | 720 cycles | same RTL | 720 cycles | 720 cycles | 720 cycles | bench `drain_cycles` |
+| Gather latency | 8 cycles | 7 cycles | same RTL | 7 cycles | 7 cycles | 7 cycles | RTL assertion, every bench run |
+| Mutants | 85% caught | 26 of 30 | same bench | 26 of 30 | 28 of 30 | 28 of 30 | sign-off mutants |
+| `eq_ready` known after reset (o) | four-state run, RTL and routed netlist | RTL only | RTL only | RTL only | RTL only | RTL and netlist | `make xprop`, `make xprop-netlist` |
+| Cells | about 31,000 placed | 41,816 placed, 33,110 synthesized | 41,892 placed | 42,259 placed, 33,128 synthesized | 40,995 placed, 32,816 synthesized | 40,995 placed (D's), 32,857 synthesized | sign-off size |
+| DRC, LVS | clean | 0 markers, passed | 0 markers, passed | 0 markers, passed | 0 markers, passed | 0 markers, passed | sign-off drc, lvs |
 
 Timing and IR summaries, written by `make summaries`, stand in
-`runs/20261221-revd/` for revision D, in `runs/20261221-revc/` for revision C
-and in `runs/20261220-regions/` and `runs/20261220-regions-revb/` for
-revisions A and B, whose layouts are the same.
+`runs/20261221-reve/` for revision E, in `runs/20261221-revd/` for revision D,
+in `runs/20261221-revc/` for revision C and in `runs/20261220-regions/` and
+`runs/20261220-regions-revb/` for revisions A and B, whose layouts are the
+same.
 
 ## Status
 
-Closed: all four revisions pass sign-off. The whole run of each ends in
-SIGNOFF PASS (`pbex`: 28 checks passed, `pbex_revb`: 29, `pbex_revc`: 29,
-`pbex_revd`: 28, with the lock check not applicable in the clean checkout's
-folder), with bench, mutants, coverage, gate-level simulation,
-equivalence, crossings, the frozen layout of B and C, slack at every corner and
-mode, clocks, electrical, IR drop, routing, antennas, DRC and LVS among them,
-and revision D's goals on die, standard-cell area and utilization.
-`signoff/pending` holds one row, for an early run alone (below), and none that
-a whole run reads. The project's own checks (clock tree, utilization, hold
-buffers, four-state reset run and scan shift through all eight chains, core
-reset recovery, revision B's estimate on revision A, and revision D's spares)
-pass on all four layouts.
+Closed: revisions A to D pass sign-off and stay as released. In run
+20261221-reve the whole run of each ends in SIGNOFF PASS (`pbex`: 29 checks
+passed, `pbex_revb`: 30, `pbex_revc`: 30, `pbex_revd`: 29, lock included), and
+their layouts are byte for byte release 2.0's. The project's own checks
+(clock tree, utilization, hold buffers, four-state reset run and scan shift
+through all eight chains, core reset recovery, revision B's estimate on
+revision A, and the spares) pass on all five layouts.
 
-Revision D's hand-off views read back 12 of 12 items, and its Liberty views
-agree with flat timing within 38 ps (`runs/20261221-revd.rst`, section 7).
+Revision E is not signed off. Its whole run ends in SIGNOFF OPEN: 29 checks
+pass, bench, mutants, coverage, gate-level simulation, equivalence with E's
+RTL, the frozen layout of D (no cell added, removed, resized or moved, every
+layer from Via3 up unchanged, 9 nets rerouted against a goal of 10), IR drop,
+routing, antennas, DRC and LVS among them, and one is open: the port-to-port
+path from `eq_valid` to `eq_ready` misses setup at the slow corner by
+0.036 ns. It stands in `signoff/pending` with its cause: the best of the forms
+that three spare cells and new wiring can give (`runs/20261221-reve.rst`,
+sections 2 and 3) still pays 0.565 ns against D's +0.529 ns, and a metal-only
+change may not resize or move a cell to win it back. E closes W-13: its
+`eq_ready` follows the core's reset alone between beats, so the four-state
+reset run passes on E's RTL and on E's routed netlist, where it fails on the
+routed netlists of A to D from checked cycle 33. E's routed netlist is proved
+equal to its resynthesized RTL by the equivalence checker, its hand-off views
+read back 12 of 12 items with the arcs into `eq_ready` present, and its
+Liberty views agree with flat timing within 38 ps.
 
-Open, and listed in `doc/design_review.rst` sections 5 to 7:
+Open, and listed in `doc/design_review.rst` sections 5 to 8:
 
+* Revision E misses setup from `eq_valid` to `eq_ready` by 0.036 ns (RE-1,
+  `signoff/pending`), so release 2.1 was not made. A chip that gives that port
+  path 40 ps more than the specification's budgets meets it (integration
+  notes, section 7). E can replace D only where the chip's timing finds no
+  path from `eq_ready` back to `eq_valid`.
+* Revisions A to D keep W-13: on their routed netlists `eq_ready` follows
+  unknown flags between beats. The trace and the runs on all five netlists are
+  in `runs/20261221-reve.rst`, section 1.
 * Revisions A to C: global routing keeps its reserve (30% on Metal2 and
   Metal3, 15% above) but for one track on each of 10 edges, most at the top of
-  the vertical channel. Revision D ends one track over on one edge, at the
-  north edge of channel B beside the lane select, after the 13 floorplan
-  trials of its run record. Detailed routing ends with no violation in every
-  revision.
+  the vertical channel. Revision D, and so E, ends one track over on one edge,
+  at the north edge of channel B beside the lane select, after the 13
+  floorplan trials of its run record. Detailed routing ends with no violation
+  in every revision.
 * Revision A's fences lengthened the routed wires by 16% (3.05 m to 3.53 m),
   and revision D's by 23% (2.83 m to 3.48 m), where global routing without
-  them overflows by 3,888 tracks.
+  them overflows by 3,888 tracks. Revision D's demappers are not fenced: half
+  of each stands along its channel and most of the rest east of the lane
+  select, so lane data cross the channel mouths twice (D's run record, section
+  10). E cannot move cells and keeps this placement.
 * Revisions A and B gather a rectangle that covers an FCH slot, let a later
   rectangle take an earlier burst's last slot, may take a late reply to the
   frame before as the FCH, and count a frame that an AXI reset meets in its
-  last slot as aborted. The specification states each, and revisions C and D
+  last slot as aborted. The specification states each, and revisions C to E
   change all four.
 * Lane 1 of revisions A to C carries a FUSC mapping that no schedule uses (two
-  of the four surviving mutants); revision D removes it. In revisions C and D
+  of the four surviving mutants); revision D removes it. In revisions C to E
   one of 20 control mutants survives, a test in the planner's FCH step that a
   frame start always makes true, in code that all revisions share.
-* Revisions C and D delay the data pass by up to 2,059 cycles for the largest
+* Revisions C to E delay the data pass by up to 2,059 cycles for the largest
   map, so the decoder's DL-MAP allowance shrinks from 25,344 to 23,285 cycles
   (integration notes, section 1).
-* The four-state reset run passes on the RTL of every revision, but on a routed
-  netlist it reports `eq_ready` unknown from cycle 33, on revision C's netlist
-  and on D's alike. Its cause was not traced (W-13).
 * Revision D's shared ties save 6,423 um2 against revision A, less than the
   plan's 9,000 um2, because they also drive the 2,452 reset pins that lost
   their reset.
 * Only `LANES = 2` was built.
+* The simulator's exit code does not follow a failed bench run, so
+  `make revc-sim` and `make revd-sim` can pass a failing run. `make reve-sim`
+  checks each run's pass line; the sign-off command's bench, which the
+  releases rest on, reads its own verdicts.
 * Tool item (`signoff/pending`): the early run of `pbex_revc` can read only the
   synthesized netlist, whose scan chains are not stitched yet, and there it
   finds that the four scan-port exceptions match no path, although the sign-off
   command's notes say that such exceptions are not judged on such a netlist.
-  Tried again with signoff 1.6d in run 20261221-revd, with the same result. The
-  early runs of `pbex` and `pbex_revd` on their placed designs read the same
-  constraints with the chains stitched and pass, and the whole run of
-  `pbex_revc` passes its exceptions check.
+  Tried again with signoff 1.6d in the CI runs of this record, with the same
+  result. The early runs of `pbex`, `pbex_revd` and `pbex_reve` on their
+  layouts read the same constraints with the chains stitched and pass, and the
+  whole run of `pbex_revc` passes its exceptions check.
 
 The specification deviates from the standard in three points (its section 14):
 
@@ -157,6 +186,13 @@ recorded figure found again, and the project's own checks passing on all four
 (`runs/20261221-release2.rst`). The commits after it change only documents and
 run records.
 
+## Release 2.1
+
+Release 2.1 was planned to add revision E beside revisions A to D. It was not
+made: a release sign-off passes only with nothing open, and revision E's
+setup miss stands in `signoff/pending`. Revisions A to D stay as in release
+2.0.
+
 ## RTL freeze
 
 The RTL of revisions A and B is frozen from commit b5b2011. Revision C's
@@ -165,9 +201,10 @@ which make applies after revision C's, each to a copy. Revisions A to C are
 fixed from the first routed database at a die of 2,447.04 x 1,538.46 um
 (3,764,673 um2) and a core of 2,426.88 x 1,515.78 um. Revision D's outline,
 a die of 2,245.92 x 1,413.72 um and a core of 2,225.76 x 1,391.04 um, and its
-utilization target of 62% are fixed from its first routed database. A later
-RTL change needs a reason from a report, a review or a failing test, and is
-recorded in `runs/`.
+utilization target of 62% are fixed from its first routed database. Revision
+E's changes stand in `eco/reve.patch`, applied after D's, and its layout is
+D's with Metal1 to Metal3, Via1 and Via2 changed. A later RTL change needs a
+reason from a report, a review or a failing test, and is recorded in `runs/`.
 
 ## Building and testing
 
@@ -176,14 +213,15 @@ The test command, which CI runs, is
     make ci
 
 It runs the bench, mutants and coverage under the sign-off command, the
-bench of revisions C and D on their patched copies, the flow of revisions A
-and D through global placement with its checks of constraints, macros and
-supplies, the equivalence proof of each placed netlist, the early sign-off of
-`pbex`, `pbex_revb` and `pbex_revd` on their placed designs and of
-`pbex_revc` on its synthesized netlist, and the floorplan and scan check of
-revisions A and D. `make signoff` rebuilds all four revisions from a clean
-checkout to GDS, writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF
-and SDC) and runs the whole sign-off of each and the project's own checks.
+bench of revisions C, D and E on their patched copies, the four-state reset
+run on E's RTL, the flow of revisions A and D through global placement with
+its checks of constraints, macros and supplies, the equivalence proof of each
+placed netlist, the early sign-off of `pbex`, `pbex_revb` and `pbex_revd` on
+their placed designs, of `pbex_revc` on its synthesized netlist and of
+`pbex_reve` on its layout, and the floorplan and scan check of revisions A
+and D. `make signoff` rebuilds all five revisions from a clean checkout to
+GDS, writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) and
+runs the whole sign-off of each and the project's own checks.
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from those runs, and
 `SIGNOFF_FLAGS=--release` runs the release sign-off instead.
 `make views-readback` reads every hand-off SDC, SPEF, LEF and Liberty view
@@ -199,7 +237,17 @@ the same for revision D, `make revd` builds it to GDS, and `make revd-TARGET`
 makes revision A's target TARGET for revision D (`revd-views`,
 `revd-views-readback`, `revd-equivalence` and the others). `make reset-tree`
 reports the core reset's recovery slack and tree, and `make spares` checks
-revision D's spare cells and lists their sites. `make summaries RUN=RUN SIGNOFF_RUN=NAME`
+revision D's spare cells and lists their sites. `make reve` builds revision
+E on D's routed database, `make reve-estimate` times each form of its change
+on D's layout before any edit (with `SIGNOFF_RUN_D` naming D's sign-off run),
+`make reve-sim` runs E's bench, `make reve-case-on-revd` shows E's idle-ready
+case failing on D's RTL, `make reve-equivalence` proves E's routed netlist
+equal to its resynthesized RTL, `make reve-masks` lists the masks that differ
+from D's and draws the change, and `make reve-views-readback` also checks the
+arcs into `eq_ready` of E's Liberty views. `make xprop-netlist` and `make
+xprop-trace` run the four-state reset run on a routed netlist
+(`FINAL_NETLIST`) and trace its first unknown output.
+`make summaries RUN=RUN SIGNOFF_RUN=NAME`
 writes the timing and IR summaries of a sign-off run into `runs/RUN/`.
 Set `THREADS` to pin the thread count.
 
@@ -215,10 +263,10 @@ their versions and the step that each runs are listed in `tools/README.rst`.
 | `rtl/` | SystemVerilog RTL, one module a file |
 | `tb/`, `tests/cases/` | Reference model, self-checking testbench and its scenarios, four-state and scan shift benches |
 | `constraints/` | SDC of the functional and shift modes |
-| `flow/` | Floorplan, placement, clock tree, routing, finishing and ECO scripts with their settings, and revision D's settings and steps |
-| `eco/` | Revision C's patch to the RTL, bench and specification, and its logic on revision B's registers |
+| `flow/` | Floorplan, placement, clock tree, routing, finishing and ECO scripts with their settings, revision D's settings and steps, and revision E's stage |
+| `eco/` | Revision C's patch to the RTL, bench and specification, its logic on revision B's registers, and revision E's patch |
 | `revd/` | Revision D's patch to the RTL and the implementation parts of the specification |
-| `scripts/` | Rebuild stamps, views and their readback, GDS merge, run summaries and the project's own checks |
+| `scripts/` | Rebuild stamps, views and their readback, GDS merge, run summaries, the project's own checks, and revision E's estimate, DEF cut-back and splice, mask comparison and four-state trace |
 | `signoff/` | Sign-off configurations, locked limits and pending items |
 | `doc/` | Specification, ports and registers, implementation, integration notes, design review |
 | `runs/` | Run table, run records and layout pictures |
