@@ -149,7 +149,11 @@ load makes it 0.1 ns later than the flags.
    ``gate_symbol_mux``                 Routed; sign-off -0.036 ns, the form of revision E
    ==================================  ==============================================================
 
-The miss of 0.036 ns stands in ``signoff/pending``. The path, from the record
+A spare buffer between the multiplexer and the inner select, to drive the
+return leg, was also estimated, with the multiplexer's output left short: the
+``buf_1`` is weaker than the multiplexer's own output stage, and the form came
+out at -0.180 ns, so it was not built or committed. The miss of 0.036 ns
+stands in ``signoff/pending``. The path, from the record
 run's setup report, is in section 7.
 
 4. The edit
