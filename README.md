@@ -36,7 +36,9 @@ Revisions A to D came out byte for byte equal to the layouts of release 2.0
 (run 20261221-revd, code of commit 9a3a555), and their figures are those of
 release 2.0. (o) marks the project's own scripts. Placed cells include the
 scan flops, the clock trees, hold and port buffers and the tie cells. The
-figure in bold misses its target.
+figure in bold misses its target. The commits after f5a4846 order E's CI
+targets after its stage, add the mask comparison of D and E, and change
+documents and run records.
 
 | Target | Limit (A; others where they differ) | Revision A | Revision B | Revision C | Revision D | Revision E | Source |
 |---|---|---|---|---|---|---|---|
@@ -85,10 +87,10 @@ RTL, the frozen layout of D (no cell added, removed, resized or moved, every
 layer from Via3 up unchanged, 9 nets rerouted against a goal of 10), IR drop,
 routing, antennas, DRC and LVS among them, and one is open: the port-to-port
 path from `eq_valid` to `eq_ready` misses setup at the slow corner by
-0.036 ns. It stands in `signoff/pending` with its cause: the best of the forms
-that three spare cells and new wiring can give (`runs/20261221-reve.rst`,
-sections 2 and 3) still pays 0.565 ns against D's +0.529 ns, and a metal-only
-change may not resize or move a cell to win it back. E closes W-13: its
+0.036 ns. It stands in `signoff/pending` with its cause: the best of the
+forms built from D's spares (`runs/20261221-reve.rst`, sections 2 and 3)
+still costs the path 0.565 ns against D's +0.529 ns, and a metal-only change
+may not resize or move a cell to win it back. E closes W-13: its
 `eq_ready` follows the core's reset alone between beats, so the four-state
 reset run passes on E's RTL and on E's routed netlist, where it fails on the
 routed netlists of A to D from checked cycle 33. E's routed netlist is proved
