@@ -143,7 +143,7 @@ load makes it 0.1 ns later than the flags.
    ``gate_mux``                        Routed; sign-off -0.037 ns
    ``gate_frame_mux``                  Routed; sign-off -0.067 ns
    ``mux``                             Routed, but the leg on ``out_of_reset``'s copy touched a
-                                       neighbour where it starts; extraction stopped (RCX-0577)
+                                       neighbour where it starts, and extraction stopped on it
    ``gate_buffer``                     The tie net cut back cleanly, but the router could not reach
                                        the freed buffer input under another net's Metal2 wire
    ``gate_symbol_mux``                 Routed; sign-off -0.036 ns, the form of revision E
@@ -247,9 +247,9 @@ The synthesized netlist of E's RTL has 41 cells more than D's because
 synthesis maps E's select differently. It serves sign-off's equivalence of
 E's routed netlist with E's RTL, and the routed netlist has D's cells.
 ``make reve-equivalence`` proved E's routed netlist equal to E's
-resynthesized RTL (eqcheck, exit 0, "Verdict: EQUIVALENT"), and the same proof
-against D's RTL found ``eq_ready`` alone different ("Verdict: NOT-EQUIVALENT
-(exit 1)", "Found difference for PO: eq_ready").
+resynthesized RTL with the equivalence checker (exit code 0), and the same
+proof against D's RTL failed (exit code 1) with ``eq_ready`` as the one output
+that differs.
 
 6. Record run
 =============
