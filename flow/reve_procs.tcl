@@ -265,6 +265,66 @@ proc reve_apply {form place output} {
       reve_rewire [$second findITerm B] $out_of_reset_n
       set output_pin [$second findITerm Y]
     }
+    mux_inverted {
+      # The multiplexer stands between D's two output inverters: inverted
+      # ready on input 1, inverted out_of_reset on input 0, so that D's second
+      # inverter drives the output cell as before and D's first drives the
+      # leg to the multiplexer
+      set gate [lindex $cells 0]
+      set last [[reve_driver [dict get $nets ready]] getInst]
+      set ready_n [dict get $nets ready_n]
+      if {[llength [$ready_n getITerms]] != 2 || [llength [$ready_n getBTerms]] != 0} {
+        error "net [$ready_n getName] between the output inverters has other pins"
+      }
+      set gated_n [odb::dbNet_create $block reve_ready_n]
+      dict set ::reve_cut reve_ready_n $gated_n
+      reve_rewire [$gate findITerm S]  $valid
+      reve_rewire [$gate findITerm A1] $ready_n
+      reve_rewire [$gate findITerm A0] $out_of_reset_n
+      reve_rewire [$gate findITerm X]  $gated_n
+      reve_rewire [$last findITerm A]  $gated_n
+      odb::dbNet_destroy $result
+      dict unset ::reve_touched reve_ready
+      dict unset ::reve_cut reve_ready
+      return [reve_result $cells]
+    }
+    gate_inverters {
+      # D's two inverters between the outer ready multiplexer and the output
+      # cell are freed by joining the multiplexer's output to the output cell
+      # (they invert twice), and each serves as the inverter of one flag's
+      # gate, beside the multiplexer whose select it drives. The spare NANDs
+      # take the flag and eq_valid.
+      lassign [reve_flag_muxes [dict get $nets ready]] outer inner
+      set output_cell [dict get $nets output_cell]
+      set last [[reve_driver [dict get $nets ready]] getInst]
+      set first [[reve_driver [dict get $nets ready_n]] getInst]
+      set mux_out [reve_pin_net $first A]
+      if {[[reve_driver $mux_out] getInst] ne $outer} {
+        error "the first output inverter is not driven by the outer ready multiplexer"
+      }
+      foreach net [list $mux_out [dict get $nets ready_n] [dict get $nets ready]] {
+        if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+          error "net [$net getName] between the ready multiplexer and the output cell has other pins"
+        }
+      }
+      reve_rewire [$output_cell findITerm A] $mux_out
+      lassign $cells frame_nand symbol_nand
+      foreach {mux name nand inverter} [list $outer frame_start $frame_nand $first \
+                                             $inner symbol_start $symbol_nand $last] {
+        set flag [reve_pin_net $mux S]
+        set gated_n [odb::dbNet_create $block reve_${name}_n]
+        dict set ::reve_cut reve_${name}_n $gated_n
+        reve_rewire [$nand findITerm A] $flag
+        reve_rewire [$nand findITerm B] $valid
+        reve_rewire [$nand findITerm Y] $gated_n
+        reve_rewire [$inverter findITerm A] $gated_n
+        reve_rewire [$mux findITerm S] [reve_pin_net $inverter Y]
+      }
+      odb::dbNet_destroy $result
+      dict unset ::reve_touched reve_ready
+      dict unset ::reve_cut reve_ready
+      return [reve_result $cells]
+    }
     gate - gate_mux - gate_buffer - gate_frame_mux - gate_symbol_mux {
       lassign [reve_flag_muxes [dict get $nets ready]] outer inner
       set left $cells

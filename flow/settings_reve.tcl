@@ -34,6 +34,12 @@ set reve_places {west_strip_2 west_strip_1}
 #   gate_mux  the same with the spare multiplexer as the symbol flag's AND
 #   gate_buffer  the same with a spare buffer on the eq_valid port's net as
 #             the gates' copy of eq_valid
+#   gate_inverters  each flag NANDed with eq_valid by a spare, and inverted
+#             by one of D's two output inverters beside the ready
+#             multiplexers, freed by joining the outer multiplexer's output
+#             to the output cell
+#   mux_inverted  one multiplexer between D's two output inverters, select
+#             eq_valid, inverted ready on 1, inverted out_of_reset on 0
 set reve_forms {
   mux       {sg13g2_mux2_1_0}
   aoi       {sg13g2_a21oi_1_0}
@@ -43,6 +49,8 @@ set reve_forms {
   gate_buffer {sg13g2_buf_1_0 sg13g2_nand2_1_0 sg13g2_inv_1_2 sg13g2_mux2_1_0}
   gate_frame_mux {sg13g2_mux2_1_0 sg13g2_nand2_1_0 sg13g2_inv_1_2}
   gate_symbol_mux {sg13g2_nand2_1_0 sg13g2_inv_1_2 sg13g2_mux2_1_0}
+  gate_inverters {sg13g2_nand2_1_1 sg13g2_nand2_1_2}
+  mux_inverted {sg13g2_mux2_1_0}
 }
 set reve_outputs {cell}
 
@@ -52,7 +60,7 @@ regexp -line {set_wire_rc -signal .*-capacitance\s+(\S+)} [read $file] -> wire_c
 close $file
 
 # Form, place and output of the change, chosen from the estimate
-set reve_form   gate_symbol_mux
+set reve_form   mux_inverted
 set reve_place  west_strip_2
 set reve_output cell
 

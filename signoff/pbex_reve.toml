@@ -86,7 +86,7 @@ extra_rules = false
 recovery_slack_min_ns = "2.0"
 spare_cells_min_pct   = "0.9"
 spare_places_min      = "24"
-spares_used           = "spare_west_strip_2_sg13g2_nand2_1_0 spare_west_strip_2_sg13g2_inv_1_2 spare_west_strip_2_sg13g2_mux2_1_0"
+spares_used           = "spare_west_strip_2_sg13g2_mux2_1_0"
 
 # A metal-only change on revision D's routed layout: the same cells in the
 # same places, and every layer from Via3 up as D has it, so that only Metal1
@@ -95,12 +95,12 @@ spares_used           = "spare_west_strip_2_sg13g2_nand2_1_0 spare_west_strip_2_
 start  = "build/pbex_revd/final/pbex.def"
 keep   = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "revision E rewires spare cells in Metal1 to Metal3 and their vias alone"
+reason = "revision E rewires a spare multiplexer and two of D's inverters in Metal1 to Metal3 and their vias alone"
 
 # Nets that the change may route again, derived in the implementation notes
 [[goal]]
 figure = "nets_rerouted"
-max    = 10
+max    = 7
 
 # Standard-cell area and utilization of revision D, unchanged by the ECO
 [[goal]]
