@@ -262,7 +262,7 @@ or in a run record.
      - Met at sign-off. Revision C's stage repairs hold in shift mode as well, and so does revision D's flow
    * - W-13
      - The four-state reset run on a routed netlist, with the kit's cell models, reports ``eq_ready`` unknown from checked cycle 33 on the netlists of revisions A, B, C and D, where the same run on the RTL of each passes. Traced cell by cell on D's netlist, the unknown comes from the multiplexer that selects the frame-start branch on ``eq_frame_start``, which the run leaves unknown while ``eq_valid`` is low; its inputs differ once the first frame-start beat has made the frame-start branch low while ``out_of_reset`` is high. The RTL's ``if`` takes its ``else`` branch on an unknown flag
-     - Closed in revision E, whose ``eq_ready`` follows ``out_of_reset`` while ``eq_valid`` is low: its four-state run passes on the RTL and on the routed netlist. Revisions A to D keep the weakness and ship as released. The trace and the runs on all five netlists are in section 1 of the run record "Run 20261221-reve: revision E, a metal-only ECO on revision D"
+     - Closed in revision E, whose ``eq_ready`` follows ``out_of_reset`` while ``eq_valid`` is low: its four-state run passes on the RTL and on the routed netlist. Revisions A to D keep the weakness and ship as released. The trace and the runs on all five netlists are in section 1 of the run record "Run 20261221-reve: revision E, a metal-only ECO on revision D", and the run on the netlist of E's final form in run 20261221-reve2
    * - W-14
      - Revision D's global routing keeps revision A's reserve but ends one track over it on one edge, at the north edge of channel B beside the lane select's strip, after 13 floorplan trials; its fences lengthen the routed wires by 23%
      - Detailed routing ends with no violation. The trials and the fences' cost are in section 3 of the run record "Run 20261221-revd: revision D and the four-level build". Its section 10 (Demappers by region) finds 97,183 um2 of the unfenced demappers in the channels and 79,699 um2 east of the lane select, whose 158 mm of lane data and LLR nets cross the channel mouths twice. Revision E, a metal-only ECO, keeps this placement
@@ -380,8 +380,8 @@ run 20261221-revd (``runs/20261221-revd.rst``).
 
 The plan's section on revision E was reviewed before any edit, by reviewers
 who had the requirements, the plan and the released project. The plan was
-then changed as below. The status is that of run 20261221-reve (run record
-"Run 20261221-reve: revision E, a metal-only ECO on revision D").
+then changed as below. The status is that of run 20261221-reve2 (run record
+"Run 20261221-reve2: revision E signed off").
 
 .. list-table:: Review of revision E
    :header-rows: 1
@@ -398,7 +398,7 @@ then changed as below. The status is that of run 20261221-reve (run record
      - The plan used 4.1 ns of output delay for ``eq_ready``, where the constraints give the ``eq_`` outputs 3.2 ns, so the path has 1.467 ns. D's sign-off leaves +0.529 ns on it from ``eq_symbol_start``, and a spare multiplexer with 115 to 155 um of new wire on each leg can use it up, with no cell to resize or move afterwards
      - Budget corrected; the connection timed on D's extracted layout before any edit, and the gates chosen by that timing; a miss after three attempts listed
      - The estimate of every form at two spare places (``make reve-estimate``), in the run record beside E's sign-off slack on every ``eq_`` input to ``eq_ready``
-     - Open: the best form built misses by 0.036 ns from ``eq_valid``, listed in ``signoff/pending``
+     - Passed: the spare multiplexer between D's two output inverters signs off at +0.037 ns from ``eq_symbol_start`` and +0.22 ns from ``eq_valid``; the six forms built before it missed by 0.036 ns or more, or did not route
    * - RE-2
      - Serious
      - A same-cycle path from ``eq_valid`` to ``eq_ready`` can close a loop in a chip whose equalizer raises ``eq_valid`` only while ``eq_ready`` is high; such a source works with D

@@ -610,36 +610,41 @@ Revision E is a metal-only ECO on revision D's routed database. It changes
 ``eq_ready`` between beats alone: while ``eq_valid`` is low, ``eq_ready``
 equals ``out_of_reset``, and while it is high it is revision D's. Every cell of
 D stays in its place with its master, fill included, and the change is made
-from three of D's spares and new wiring on Metal1 to Metal3 with Via1 and
-Via2. The stage reads D's final database and writes only its own folder,
-``build/pbex_reve``.
+from one of D's spares, two of D's own inverters and new wiring on Metal1 to
+Metal3 with Via1 and Via2. The stage reads D's final database and writes only
+its own folder, ``build/pbex_reve``.
 
 9.1 Logic
 ---------
 
-In D the ready function ends in two multiplexers near the equalizer pins. The
-outer one selects the frame-start branch on ``eq_frame_start``, and the inner
-one, on the outer one's input 0, selects the symbol-start branch on
-``eq_symbol_start``, with ``out_of_reset`` on its own input 0. Revision E
-gates each select with ``eq_valid``. With ``eq_valid`` low both multiplexers
-pass ``out_of_reset``, and with it high they select exactly as in D. Because
-the spare multiplexer's input 0 stays tied low, its output is known whenever
-``eq_valid`` is low, even with an unknown flag on its select.
+In D the ready function ends in two multiplexers near the equalizer pins, the
+outer one on ``eq_frame_start`` and the inner one on ``eq_symbol_start``. Two
+inverters in series (``rebuffer9143`` and ``rebuffer9144``) carry the outer
+multiplexer's output to the output cell ``output11830``, a delay cell that
+drives the port. Revision E puts the place's spare multiplexer between the two
+inverters. Its select is ``eq_valid``, input 1 takes the inverted ready from
+the first inverter, and input 0 takes an inverted copy of ``out_of_reset``
+(net ``net12221``, which in D feeds the inverter ahead of the inner
+multiplexer's input 0). The second inverter then drives the output cell as in
+D. With ``eq_valid`` low the multiplexer passes the inverted ``out_of_reset``
+whatever the flags are, and an unknown flag cannot reach ``eq_ready``.
 
-.. table:: Spares used by revision E (place ``west_strip_2``, the nearest to the equalizer pins)
+.. table:: Cells rewired by revision E (spare place ``west_strip_2``, the nearest to the equalizer pins)
 
-   =======================================  ==================  =============================================================================================
+   =======================================  ==================  ==========================================================================
    Cell                                     Master              Connections
-   =======================================  ==================  =============================================================================================
-   ``spare_west_strip_2_sg13g2_nand2_1_0``  ``sg13g2_nand2_1``  frame start flag and ``eq_valid`` in
-   ``spare_west_strip_2_sg13g2_inv_1_2``    ``sg13g2_inv_1``    NAND out, outer multiplexer's select
-   ``spare_west_strip_2_sg13g2_mux2_1_0``   ``sg13g2_mux2_1``   select the symbol start flag, input 1 ``eq_valid``, input 0 tied low, out to the inner select
-   =======================================  ==================  =============================================================================================
+   =======================================  ==================  ==========================================================================
+   ``spare_west_strip_2_sg13g2_mux2_1_0``   ``sg13g2_mux2_1``   select ``eq_valid``, input 1 inverted ready, input 0 inverted
+                                                                ``out_of_reset``, out to the second inverter
+   ``rebuffer9143``                         ``sg13g2_inv_2``    as in D, out to the spare multiplexer's input 1
+   ``rebuffer9144``                         ``sg13g2_inv_2``    in from the spare multiplexer, out to the output cell as in D
+   =======================================  ==================  ==========================================================================
 
 Sign-off wants a buffer between every port and its logic, so ``eq_valid`` is
-taken after its input buffer. That buffer also drives D's 243 fF net into the
-core, which climbs to Metal5, so the net keeps its wire and gains a leg from
-the buffer's output pin to the two new inputs.
+taken after its input buffer. That buffer drives D's 243 fF net into the core,
+which climbs to Metal5, so the net keeps its wire and gains a leg from the
+buffer's output pin to the select. ``net12221`` also runs on Metal5 and gains
+a leg from its pin at ``rebuffer11050``.
 
 9.2 Choice of the form
 ----------------------
@@ -653,25 +658,17 @@ pins keeps its extracted capacitance and gets the leg from its nearest pin
 on top. The run record of revision E gives the estimate of every form and
 place beside the sign-off figure of those that were built.
 
-The forms of the plan that keep D's ready logic whole (a multiplexer after
-it, or a NAND, NOR or AND-OR-invert form of ``out_of_reset`` AND (ready OR
-NOT ``eq_valid``)) put the new gate and two legs of about 170 um on the
-flags' path, and are estimated at -0.002 to -0.038 ns at the nearest place.
-They also need a branch of one of ``out_of_reset``'s copies, all long nets on
-Metal4 and Metal5, and the built multiplexer form failed extraction, since
-its leg on that copy touched a neighbour where it started. A form that drives
-the port in place of D's output cell was not pursued, as sign-off wants a
-buffer at every port. Gating the selects keeps D's output cell and touches
-only short nets besides ``eq_valid``'s. Its built variants were timed by
-sign-off, and the best, above, misses by 0.036 ns from ``eq_valid``. That
-input's buffer is 0.1 ns slower than the flags' under D's load, and the
-multiplexer's output leg of 150 um slows the inner select. A spare buffer on
-the port's own net would avoid the first (estimated -0.023 ns). The place's
-first buffer was built so, with its tie net, which climbs to Metal5, cut back
-from the freed input (``scripts/def_trim.py``), but the router could not
-reach that input under another net's Metal2 wire and left one short, and the
-second buffer's input lies under the tie net's via. The miss stands in
-``signoff/pending``.
+Every form stands about 115 um from the ready logic, since no spare place is
+nearer the equalizer pins, so each puts two legs of 150 to 170 um on some path
+into ``eq_ready``. Forms that gate the two selects with ``eq_valid`` put the
+legs on ``eq_valid``'s path, whose input buffer is 0.1 ns slower than the
+flags' under D's load. Their best build missed by 0.036 ns. A multiplexer
+after the second inverter put the legs on the flags' path and left the output
+cell with a slow input edge (estimated -0.002 ns). Between the inverters, the
+leg out is driven by D's first inverter (``sg13g2_inv_2``), and the second
+inverter restores a sharp edge at the output cell. This form was estimated at
++0.024 ns and signed off at +0.037 ns, from ``eq_symbol_start``. The path from
+``eq_valid`` has +0.22 ns, because it passes the multiplexer's select alone.
 
 9.3 Routing
 -----------
@@ -687,19 +684,15 @@ antennas and extracted (``flow/eco_reve_finish.tcl``).
 A touched net whose wire lies on Metal1 to Metal3 in D loses all of it and is
 routed again whole, since a branch left in place would still reach a pin that
 left it. A net with wire above that only gains pins, here ``eq_valid``'s
-buffered net, keeps its wire. In the scratch session its output pin and new
-pins form a net of their own, the leg, and the splice adds the leg's wiring to
-the kept wire. The router marks the leg against the kept wire where both reach
-the pin, and the stage fails on any other marker. A net with wire above that
-loses a pin keeps its wire too, cut back by ``scripts/def_trim.py``: the
-pieces on the freed pins go if the kept pins stay joined without them, then
-every piece left dangling, and the script fails if the net falls apart or
-still reaches a freed pin. The change as built has no such net.
-
-The router rejected two choices of spare inverters. With the place's first
-two, the tie net of the remaining NOR gates could not reach one of their pins
-under another net's Metal2 wire. The fourth inverter's output stayed hemmed in
-by the neighbouring scan flop's wiring.
+buffered net and ``net12221``, keeps its wire. In the scratch session its
+anchor pin and new pins form a net of their own, the leg, and the splice adds
+the leg's wiring to the kept wire. The router marks the leg against the kept
+wire where both reach the pin, and the stage fails on any other marker. A net
+with wire above that loses a pin keeps its wire too, cut back by
+``scripts/def_trim.py``: the pieces on the freed pins go if the kept pins stay
+joined without them, then every piece left dangling, and the script fails if
+the net falls apart or still reaches a freed pin. The change as built has no
+such net.
 
 9.4 Targets
 -----------
@@ -712,14 +705,11 @@ stand in ``signoff/pbex_reve.toml``.
   included), pins, pin order and outline. Every layer from Via3 up (Via3,
   Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2) is held
   under ``layers``, so only Metal1 to Metal3, Via1 and Via2 may change.
-* The goal on ``nets_rerouted`` is at most 10. The frame-start gate touches
-  three nets (the flag's buffered net, which loses the outer select and gains
-  the NAND, and the two new nets), the symbol-start gate two (the flag's net
-  and the new one), and ``eq_valid``'s buffered net gains the leg. The inputs
-  taken off their ties are the NAND's two, which share one tie net, the
-  inverter's and the multiplexer's select and input 1, so at most four tie
-  nets change. The change touches 9, since the inverter and the
-  multiplexer's select share a tie net.
-* The spares check takes the used spares from ``spares_used``, reports them as
-  used and holds the 405 others to D's targets (0.9% of the placed cells, 24
+* The goal on ``nets_rerouted`` is at most 7. The net between the two
+  inverters loses the second one and gains the multiplexer's input 1, the new
+  net joins the multiplexer to the second inverter, and the nets of
+  ``eq_valid`` and of the inverted ``out_of_reset`` gain legs. The
+  multiplexer's three inputs stand on three tie nets, which change.
+* The spares check takes the used spare from ``spares_used``, reports it as
+  used and holds the 407 others to D's targets (0.9% of the placed cells, 24
   places, a scan flop in each).

@@ -305,10 +305,8 @@ timing finds no path from ``eq_ready`` back to ``eq_valid``, since such a path
 would close a combinational loop through the equalizer. The chip's timing of
 the ``eq_`` ports must be run again with revision E's views, as the gates cost
 port-to-port slack. With the specification's budgets of 3.2 ns each way,
-revision E misses the path from ``eq_valid`` to ``eq_ready`` by 36 ps at the
-slow corner, so it is not signed off. A chip that gives the equalizer's
-``eq_valid`` or the sampling of ``eq_ready`` 40 ps more than those budgets
-meets it.
+revision E meets the ports' paths at the slow corner with 37 ps to spare,
+from ``eq_symbol_start`` (run 20261221-reve2), against revision D's 529 ps.
 
 .. table:: What differs in revision E
 
@@ -320,7 +318,9 @@ meets it.
                                ``eq_symbol_start``
    Masks                       Metal1 to Metal3, Via1 and Via2 differ from
                                revision D, the rest are revision D's
-   Spares                      Three of the 408 are used; ``spares.txt`` beside
+   ``eq_ready`` output path    Revision D's output cell, driven through a spare
+                               multiplexer between revision D's two inverters
+   Spares                      One of the 408 is used; ``spares.txt`` beside
                                the final DEF marks each used or free
    ==========================  ====================================================
 
