@@ -398,7 +398,7 @@ then changed as below. The status is that of run 20261221-reve2 (run record
      - The plan used 4.1 ns of output delay for ``eq_ready``, where the constraints give the ``eq_`` outputs 3.2 ns, so the path has 1.467 ns. D's sign-off leaves +0.529 ns on it from ``eq_symbol_start``, and a spare multiplexer with 115 to 155 um of new wire on each leg can use it up, with no cell to resize or move afterwards
      - Budget corrected; the connection timed on D's extracted layout before any edit, and the gates chosen by that timing; a miss after three attempts listed
      - The estimate of every form at two spare places (``make reve-estimate``), in the run record beside E's sign-off slack on every ``eq_`` input to ``eq_ready``
-     - Passed: the spare multiplexer between D's two output inverters signs off at +0.037 ns from ``eq_symbol_start`` and +0.22 ns from ``eq_valid``; the six forms built before it missed by 0.036 ns or more, or did not route
+     - Passed: the spare multiplexer between D's two output inverters signs off at +0.037 ns from ``eq_symbol_start`` and +0.409 ns from ``eq_valid``; the six forms built before it missed by 0.036 ns or more, or did not route
    * - RE-2
      - Serious
      - A same-cycle path from ``eq_valid`` to ``eq_ready`` can close a loop in a chip whose equalizer raises ``eq_valid`` only while ``eq_ready`` is high; such a source works with D

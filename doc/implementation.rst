@@ -668,7 +668,7 @@ cell with a slow input edge (estimated -0.002 ns). Between the inverters, the
 leg out is driven by D's first inverter (``sg13g2_inv_2``), and the second
 inverter restores a sharp edge at the output cell. This form was estimated at
 +0.024 ns and signed off at +0.037 ns, from ``eq_symbol_start``. The path from
-``eq_valid`` has +0.22 ns, because it passes the multiplexer's select alone.
+``eq_valid`` has +0.409 ns, because it passes the multiplexer's select alone.
 
 9.3 Routing
 -----------

@@ -107,7 +107,7 @@ in full.
 ---------
 
 The block is delivered as the files below, made for each revision by
-``make views``, ``make revb-views``, ``make revc-views`` and ``make revd-views``. The timing and IR figures of each
+``make views``, ``make revb-views``, ``make revc-views``, ``make revd-views`` and ``make reve-views``. The timing and IR figures of each
 revision are in ``timing-summary.txt`` and ``ir-summary.txt`` of its run folder.
 
 .. table:: Hand-off views
@@ -126,12 +126,14 @@ revision are in ``timing-summary.txt`` and ``ir-summary.txt`` of its run folder.
    ==================================  ==============================================
 
 The timing views are written without port drivers and must be timed with
-propagated clocks. Their clock-to-output arcs hold delays before derating,
+propagated clocks. Each corner's view is written in a session that loads that
+corner alone, since with several corners loaded the fast view would take the
+slow clock-to-output delays and hide hold misses at the chip. Their clock-to-output arcs hold delays before derating,
 while their setup and hold arcs already include the block's 5% derates, so
 the chip's own cell derates complete them. Timed so, they agree with flat
 timing of the layout within 47 ps at the ports compared (46 ps in revisions A
 and B, 47 ps in revision C, read late at ``eq_ready`` at the slow corner, and
-38 ps in revision D). The bound on
+38 ps in revisions D and E). The bound on
 ``scan_out`` in functional mode is set with ``-to`` and is not in the views.
 
 The typical SPEF is extracted with the kit's nominal rules. The slow and fast
