@@ -67,6 +67,8 @@ DRC columns give the router's markers in the scratch session of the change.
    20261221-reve-port         none      sign-off     +0.099     0          +0.054    n/a         0        671,132      ``20261221-reve.rst``, section 3
    20261221-reve-trials       none      sign-off     see rec.   see rec.   +0.054    n/a         n/a      671,132      ``20261221-reve.rst``, section 3
    20261221-reve              f5a4846   sign-off     -0.036     -0.036     +0.054    n/a         0        671,132      ``20261221-reve.rst``
+   20261221-reve2-trial       none      sign-off     +0.037     0          +0.054    n/a         0        671,132      ``20261221-reve2.rst``, section 7
+   20261221-reve2             ed37df1   sign-off     +0.037     0          +0.054    n/a         0        671,132      ``20261221-reve2.rst``
    =========================  ========  ===========  =========  =========  ========  ==========  =======  ===========  =====================================
 
 Run 20261221-reve-port was the first whole sign-off of revision E, in the
@@ -77,6 +79,10 @@ form of the change in a folder of its own and timed it with ``--only slack``;
 their forms were set in ``flow/settings_reve.tcl`` beside the build and not
 committed. Run 20261221-reve rebuilt all five levels from a clean checkout,
 with revisions A to D equal to release 2.0, and recorded ``runs/signoff.csv``.
+Run 20261221-reve2-trial built the form with the spare multiplexer between D's
+output inverters in the work tree and ran the whole sign-off of
+``pbex_reve`` on it. Run 20261221-reve2 rebuilt all five levels from a clean
+checkout with that form and recorded ``runs/signoff.csv`` again.
 
 Run 20261220-handoff wrote, read back and timed the hand-off views of both
 revisions of run 20261220-regions (``20261220-handoff.rst``).

@@ -66,8 +66,8 @@ pbex_reve,exceptions,12
 pbex_reve,hold_slack_ns,0.054062
 pbex_reve,max_delays_ns,8.1169
 pbex_reve,period_ns,8.1169
-pbex_reve,power_mw,38.402
-pbex_reve,setup_slack_ns,-0.036477
+pbex_reve,power_mw,38.4041
+pbex_reve,setup_slack_ns,0.03731
 pbex_reve,synth_cells,32857
 pbex_reve,timed_endpoints,28164
-pbex_reve,wire_length_um,3.47932e+06
+pbex_reve,wire_length_um,3.47949e+06

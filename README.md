@@ -13,51 +13,51 @@ that rejects DL-MAPs whose rectangles share a slot or cover the FCH. Revision D
 carries revision C's function into a smaller chip: it is built again from RTL
 in a die of 3,175,097 um2, 16% smaller than revision A's, with standard-cell
 area recovered and spare cells for a later metal-only change. Revision E is
-that change, on revision D's routed database: three of D's spare cells gate
-the selects of the `eq_ready` multiplexers with `eq_valid`, so that `eq_ready`
-follows the core's reset alone between beats, wired on Metal1 to Metal3.
+that change, on revision D's routed database: a spare multiplexer, wired on
+Metal1 to Metal3 between D's two output inverters of `eq_ready`, passes the
+core's reset state while `eq_valid` is low, so that `eq_ready` follows the
+core's reset alone between beats.
 
-![Routed layout of revision E, run 20261221-reve](runs/20261221-reve/layout.png)
+![Routed layout of revision E, run 20261221-reve2](runs/20261221-reve2/layout.png)
 
 The picture shows revision E, whose cells and upper layers are revision D's:
 the eight column SRAMs in two macro columns and four rows in the west and
 centre, the burst table in the north-east corner, the sequencer and parser
 above the array, the lane select in a strip east of the array with the packer
 and demappers beside it, and the read buses that run along the two channels.
-`runs/20261221-reve/change.png` shows E's new wiring (red) and the wiring it
-removed (blue) beside the equalizer pins.
+`runs/20261221-reve2/change.png` shows E's new wiring (red) and the wiring it
+removed (blue) between the equalizer pins and the spare place north of them.
 
 ## Targets and results
 
-The figures below come from run 20261221-reve: one `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit f5a4846, which rebuilt
-all five revisions and recorded `runs/signoff.csv` (`runs/20261221-reve.rst`).
+The figures below come from run 20261221-reve2: one `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit ed37df1, which rebuilt
+all five revisions and recorded `runs/signoff.csv` (`runs/20261221-reve2.rst`).
 Revisions A to D came out byte for byte equal to the layouts of release 2.0
 (run 20261221-revd, code of commit 9a3a555), and their figures are those of
 release 2.0. (o) marks the project's own scripts. Placed cells include the
 scan flops, the clock trees, hold and port buffers and the tie cells. The
-figure in bold misses its target. The commits after f5a4846 order E's CI
-targets after its stage, add the mask comparison of D and E, and change
-documents and run records.
+figure in bold misses its target. The commits after ed37df1 change documents
+and run records.
 
 | Target | Limit (A; others where they differ) | Revision A | Revision B | Revision C | Revision D | Revision E | Source |
 |---|---|---|---|---|---|---|---|
-| Core clock, setup | 123.2 MHz (8.1169 ns), 250 ps uncertainty | WNS +0.431 ns | WNS +0.431 ns | WNS +0.431 ns | WNS +0.410 ns | **WNS -0.036 ns**, `eq_valid` to `eq_ready` | sign-off slack |
+| Core clock, setup | 123.2 MHz (8.1169 ns), 250 ps uncertainty | WNS +0.431 ns | WNS +0.431 ns | WNS +0.431 ns | WNS +0.410 ns | WNS +0.037 ns | sign-off slack |
 | AXI clock | 61.6 MHz, synchronous 2:1 | met | met | met | met | met | sign-off slack |
 | Hold | 40 ps; B to E 60 ps uncertainty, both corners | WNS +0.039 ns | WNS +0.019 ns | WNS +0.052 ns | WNS +0.054 ns | WNS +0.054 ns | sign-off slack |
-| Max transition | 1.5 ns; B to E 1.0 ns | met | met, worst 0.785 ns | met, worst 0.785 ns | met | met | sign-off electrical |
+| Max transition | 1.5 ns; B to E 1.0 ns | met | met, worst 0.785 ns | met, worst 0.785 ns | met | met, worst 0.943 ns | sign-off electrical |
 | Core insertion delay (o) | 2.7 ns | 2.315 ns slow, 1.006 ns fast | 2.315 ns slow, 1.006 ns fast | 2.319 ns slow, 1.008 ns fast | 1.981 ns slow, 0.837 ns fast | 1.981 ns slow, 0.837 ns fast | `make clock-tree` |
 | Core skew (o) | 0.6 ns | 0.502 ns slow, 0.266 ns fast | 0.497 ns slow, 0.268 ns fast | 0.500 ns slow, 0.269 ns fast | 0.472 ns slow, 0.221 ns fast | 0.472 ns slow, 0.221 ns fast | `make clock-tree` |
-| Port delays | eq 3.2, map 4.1, llr 4.1, AXI 7.3 ns | met | met | met | met | **missed** from `eq_valid` to `eq_ready` by 0.036 ns, others met | sign-off slack, sdc |
+| Port delays | eq 3.2, map 4.1, llr 4.1, AXI 7.3 ns | met | met | met | met | met, `eq_symbol_start` to `eq_ready` +0.037 ns | sign-off slack, sdc |
 | Hold-buffer area (o) | under 10% of cell area | 0.84% | 0.85% | 0.85% | 0.82% | 0.82% | `make hold-buffers` |
 | Die | A 1.6:1; D, E at most 3,200,000 um2 at 1.6:1 | 3,764,673 um2 | same | same | 3,175,097 um2 | 3,175,097 um2 | sign-off goal |
 | Utilization (o) | 53%; D, E 62% | 53.00% | 53.04% | 53.13% | 62.09% | 62.09% | `make utilization` |
 | Core aspect (o) | 1.6:1 | 1.601:1 | 1.601:1 | 1.601:1 | 1.600:1 | 1.600:1 | `make utilization` |
 | Standard-cell area | D, E at most 680,000 um2 | 698,199 um2 | 699,965 um2 | 703,216 um2 | 671,132 um2 | 671,132 um2 | sign-off goal |
 | Core reset recovery (o) | D, E at least 2 ns, slow corner | +1.086 ns | not measured | not measured | +4.926 ns | +4.926 ns | `make reset-tree` |
-| Spares (o) | D about 1% of cells, every region; E keeps D's targets on the free ones | none | none | none | 408 cells (1.00%), 24 places | 3 used, 405 free (0.99%), 24 places | `make spares` |
+| Spares (o) | D about 1% of cells, every region; E keeps D's targets on the free ones | none | none | none | 408 cells (1.00%), 24 places | 1 used, 407 free (0.99%), 24 places | `make spares` |
 | Static IR drop | 3% a rail | 0.165% (1.98 mV) | 0.164% | 0.164% | 0.226% (2.71 mV) | 0.226% (2.71 mV) | sign-off ir |
-| ECO edits | B at most 3%; C at most 1.0%; E no cell, at most 10 nets rerouted, Via3 and up unchanged | n/a | 1.15% | 0.87% | n/a | 0 cells, 9 nets, 5 masks (Metal1 to Metal3, Via1, Via2) | sign-off frozen, goal; `make reve-masks` |
+| ECO edits | B at most 3%; C at most 1.0%; E no cell, at most 7 nets rerouted, Via3 and up unchanged | n/a | 1.15% | 0.87% | n/a | 0 cells, 7 nets, 5 masks (Metal1 to Metal3, Via1, Via2) | sign-off frozen, goal; `make reve-masks` |
 | Throughput | two PUSC columns in 720 cycles | 720 cycles | same RTL | 720 cycles | 720 cycles | 720 cycles | bench `drain_cycles` |
 | Gather latency | 8 cycles | 7 cycles | same RTL | 7 cycles | 7 cycles | 7 cycles | RTL assertion, every bench run |
 | Mutants | 85% caught | 26 of 30 | same bench | 26 of 30 | 28 of 30 | 28 of 30 | sign-off mutants |
@@ -66,45 +66,45 @@ documents and run records.
 | DRC, LVS | clean | 0 markers, passed | 0 markers, passed | 0 markers, passed | 0 markers, passed | 0 markers, passed | sign-off drc, lvs |
 
 Timing and IR summaries, written by `make summaries`, stand in
-`runs/20261221-reve/` for revision E, in `runs/20261221-revd/` for revision D,
+`runs/20261221-reve2/` for revision E, in `runs/20261221-revd/` for revision D,
 in `runs/20261221-revc/` for revision C and in `runs/20261220-regions/` and
 `runs/20261220-regions-revb/` for revisions A and B, whose layouts are the
 same.
 
 ## Status
 
-Closed: revisions A to D pass sign-off and stay as released. In run
-20261221-reve the whole run of each ends in SIGNOFF PASS (`pbex`: 29 checks
-passed, `pbex_revb`: 30, `pbex_revc`: 30, `pbex_revd`: 29, lock included), and
-their layouts are byte for byte release 2.0's. The project's own checks
-(clock tree, utilization, hold buffers, four-state reset run and scan shift
-through all eight chains, core reset recovery, revision B's estimate on
-revision A, and the spares) pass on all five layouts.
+Closed: all five revisions pass sign-off. In run 20261221-reve2 the whole
+run of each ends in SIGNOFF PASS (`pbex`: 29 checks passed, `pbex_revb`: 30,
+`pbex_revc`: 30, `pbex_revd`: 29, `pbex_reve`: 30, lock included). The layouts
+of A to D are byte for byte release 2.0's and stay as released. The project's
+own checks (clock tree, utilization, hold buffers, four-state reset run and
+scan shift through all eight chains, core reset recovery, revision B's
+estimate on revision A, and the spares) pass on all five layouts.
 
-Revision E is not signed off. Its whole run ends in SIGNOFF OPEN: 29 checks
-pass, bench, mutants, coverage, gate-level simulation, equivalence with E's
-RTL, the frozen layout of D (no cell added, removed, resized or moved, every
-layer from Via3 up unchanged, 9 nets rerouted against a goal of 10), IR drop,
-routing, antennas, DRC and LVS among them, and one is open: the port-to-port
-path from `eq_valid` to `eq_ready` misses setup at the slow corner by
-0.036 ns. It stands in `signoff/pending` with its cause: the best of the
-forms built from D's spares (`runs/20261221-reve.rst`, sections 2 and 3)
-still costs the path 0.565 ns against D's +0.529 ns, and a metal-only change
-may not resize or move a cell to win it back. E closes W-13: its
-`eq_ready` follows the core's reset alone between beats, so the four-state
-reset run passes on E's RTL and on E's routed netlist, where it fails on the
-routed netlists of A to D from checked cycle 33. E's routed netlist is proved
-equal to its resynthesized RTL by the equivalence checker, its hand-off views
-read back 12 of 12 items with the arcs into `eq_ready` present, and its
-Liberty views agree with flat timing within 38 ps.
+Revision E's sign-off holds D's layout frozen (no cell added, removed,
+resized or moved, every layer from Via3 up unchanged, 7 nets rerouted against
+the derived bound of 7), with bench, mutants, coverage, gate-level simulation,
+equivalence with E's RTL, IR drop, routing, antennas, DRC and LVS passing. Its
+worst setup path, from `eq_symbol_start` to `eq_ready`, keeps 0.037 ns at the
+slow corner, against D's 0.529 ns, and its tightest transition is 0.943 ns of
+the 1.0 ns limit, at the spare multiplexer's input 0. Forms that gated the
+ready multiplexers' selects missed by 0.036 ns or more
+(`runs/20261221-reve.rst`, sections 2 and 3). E closes W-13: its `eq_ready`
+follows the core's reset alone between beats, so the four-state reset run
+passes on E's RTL and on E's routed netlist, where it fails on the routed
+netlists of A to D from checked cycle 33. E's routed netlist is proved equal
+to its resynthesized RTL by the equivalence checker, its hand-off views read
+back 12 of 12 items with the arcs into `eq_ready` present, and its Liberty
+views agree with flat timing within 38 ps.
 
 Open, and listed in `doc/design_review.rst` sections 5 to 8:
 
-* Revision E misses setup from `eq_valid` to `eq_ready` by 0.036 ns (RE-1,
-  `signoff/pending`), so release 2.1 was not made. A chip that gives that port
-  path 40 ps more than the specification's budgets meets it (integration
-  notes, section 7). E can replace D only where the chip's timing finds no
-  path from `eq_ready` back to `eq_valid`.
+* The release sign-off of the five levels (release 2.1) has not been run at
+  this commit.
+* Revision E keeps 37 ps of setup slack on the port-to-port path from
+  `eq_symbol_start` to `eq_ready`. A chip that times the `eq_` ports must use
+  E's views (integration notes, section 7), and E can replace D only where the
+  chip's timing finds no path from `eq_ready` back to `eq_valid`.
 * Revisions A to D keep W-13: on their routed netlists `eq_ready` follows
   unknown flags between beats. The trace and the runs on all five netlists are
   in `runs/20261221-reve.rst`, section 1.
@@ -144,8 +144,8 @@ Open, and listed in `doc/design_review.rst` sections 5 to 8:
   synthesized netlist, whose scan chains are not stitched yet, and there it
   finds that the four scan-port exceptions match no path, although the sign-off
   command's notes say that such exceptions are not judged on such a netlist.
-  Tried again with signoff 1.6d in the CI runs of this record, with the same
-  result. The early runs of `pbex`, `pbex_revd` and `pbex_reve` on their
+  Tried again with signoff 1.6d (`make early-revc`) before run 20261221-reve2,
+  with the same result. The early runs of `pbex`, `pbex_revd` and `pbex_reve` on their
   layouts read the same constraints with the chains stitched and pass, and the
   whole run of `pbex_revc` passes its exceptions check.
 
@@ -190,10 +190,10 @@ run records.
 
 ## Release 2.1
 
-Release 2.1 was planned to add revision E beside revisions A to D. It was not
-made: a release sign-off passes only with nothing open, and revision E's
-setup miss stands in `signoff/pending`. Revisions A to D stay as in release
-2.0.
+Release 2.1 adds revision E beside revisions A to D, which stay as in release
+2.0. Run 20261221-reve2 signs off all five levels and recorded their figures;
+the release sign-off of the five has not been run at this commit, so release
+2.1 is not made yet.
 
 ## RTL freeze
 
