@@ -95,3 +95,6 @@ release sign-off at all three levels (``20261221-release.rst``).
 
 Run 20261221-release2 built commit f159242 from a fresh clone and passed the
 release sign-off at all four levels (``20261221-release2.rst``).
+
+Run 20261221-release3 built commit 6c8ca16 from a fresh clone and passed the
+release sign-off at all five levels (``20261221-release3.rst``).

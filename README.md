@@ -73,9 +73,10 @@ same.
 
 ## Status
 
-Closed: all five revisions pass sign-off. In run 20261221-reve2 the whole
-run of each ends in SIGNOFF PASS (`pbex`: 29 checks passed, `pbex_revb`: 30,
-`pbex_revc`: 30, `pbex_revd`: 29, `pbex_reve`: 30, lock included). The layouts
+Closed: all five revisions pass sign-off and are released as release 2.1
+(commit 6c8ca16). In run 20261221-reve2 the whole run of each ends in SIGNOFF
+PASS (`pbex`: 29 checks passed, `pbex_revb`: 30, `pbex_revc`: 30,
+`pbex_revd`: 29, `pbex_reve`: 30, lock included). The layouts
 of A to D are byte for byte release 2.0's and stay as released. The project's
 own checks (clock tree, utilization, hold buffers, four-state reset run and
 scan shift through all eight chains, core reset recovery, revision B's
@@ -99,8 +100,6 @@ views agree with flat timing within 38 ps.
 
 Open, and listed in `doc/design_review.rst` sections 5 to 8:
 
-* The release sign-off of the five levels (release 2.1) has not been run at
-  this commit.
 * Revision E keeps 37 ps of setup slack on the port-to-port path from
   `eq_symbol_start` to `eq_ready`. A chip that times the `eq_` ports must use
   E's views (integration notes, section 7), and E can replace D only where the
@@ -190,10 +189,15 @@ run records.
 
 ## Release 2.1
 
-Release 2.1 adds revision E beside revisions A to D, which stay as in release
-2.0. Run 20261221-reve2 signs off all five levels and recorded their figures;
-the release sign-off of the five has not been run at this commit, so release
-2.1 is not made yet.
+Release 2.1 is commit 6c8ca16. It adds revision E beside revisions A to D,
+which stay as released and rebuild byte for byte equal to release 2.0. Its
+figures are those above, from run 20261221-reve2 (code of commit ed37df1). A
+fresh clone of commit 6c8ca16 gave SIGNOFF PASS for `pbex` (30 checks),
+`pbex_revb` (31), `pbex_revc` (31), `pbex_revd` (30) and `pbex_reve` (31) under
+`signoff run --release`, with lock and record passing, the same five layouts
+and every recorded figure found again, and the project's own checks passing
+on all five (`runs/20261221-release3.rst`). The commits after it change only
+documents and run records.
 
 ## RTL freeze
 
