@@ -36,9 +36,9 @@ all five revisions and recorded `runs/signoff.csv` (`runs/20261221-reve2.rst`).
 Revisions A to D came out byte for byte equal to the layouts of release 2.0
 (run 20261221-revd, code of commit 9a3a555), and their figures are those of
 release 2.0. (o) marks the project's own scripts. Placed cells include the
-scan flops, the clock trees, hold and port buffers and the tie cells. The
-figure in bold misses its target. The commits after ed37df1 change documents
-and run records.
+scan flops, the clock trees, hold and port buffers and the tie cells. Every
+figure meets its target. The commits after ed37df1 change documents and run
+records.
 
 | Target | Limit (A; others where they differ) | Revision A | Revision B | Revision C | Revision D | Revision E | Source |
 |---|---|---|---|---|---|---|---|
