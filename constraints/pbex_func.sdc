@@ -8,8 +8,10 @@ if {![info exists ::MAX_TRANSITION]}   { set ::MAX_TRANSITION 1.5 }
 if {![info exists ::clock_tree_built]} { set ::clock_tree_built 0 }
 if {![info exists ::PORT_DRIVERS]}     { set ::PORT_DRIVERS 1 }
 
-set core_period 8.1169
-set axi_period  16.2338
+# A speed grade passes its periods through the environment, as sign-off's
+# mode variables do, and every other level takes 123.2 and 61.6 MHz
+set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 8.1169}]
+set axi_period  [expr {[info exists ::env(AXI_PERIOD)] ? $::env(AXI_PERIOD) : 16.2338}]
 
 # ============================================================================
 # Clocks
