@@ -396,11 +396,7 @@ revc-views: revc $(HANDOFF_VIEWS_C)
 
 # The patched bench in the simulator, and C's bench under sign-off
 revc-sim: $(DESIGN_C)
-	python3 scripts/design.py plusargs $(DESIGN_C) | while read -r plusargs; do \
-	  $(RUN_SIM) --top $(BENCH_TOP) $(addprefix -I ,$(shell python3 scripts/design.py bench_inc $(DESIGN_C))) \
-	    $(RTL_FILES_C) $(shell python3 scripts/design.py bench_files $(DESIGN_C)) $(SIM_MODELS) \
-	    $$plusargs +period_ns=8.1169 || exit 1; \
-	done
+	$(call bench_runs,$(DESIGN_C),$(RTL_FILES_C),$(BUILD_C)/logs/sim)
 
 # ============================================================================
 # Revision D: the derivative, built again from RTL in its own outline
@@ -448,11 +444,7 @@ revd: $(DESIGN_D)
 
 # D's bench is revision C's, run on D's RTL
 revd-sim: $(DESIGN_D)
-	python3 scripts/design.py plusargs $(DESIGN_D) | while read -r plusargs; do \
-	  $(RUN_SIM) --top $(BENCH_TOP) $(addprefix -I ,$(shell python3 scripts/design.py bench_inc $(DESIGN_D))) \
-	    $(RTL_FILES_D) $(shell python3 scripts/design.py bench_files $(DESIGN_D)) $(SIM_MODELS) \
-	    $$plusargs +period_ns=8.1169 || exit 1; \
-	done
+	$(call bench_runs,$(DESIGN_D),$(RTL_FILES_D),$(BUILD_D)/logs/sim)
 
 ci-signoff-revd: revd-source
 	signoff run signoff/pbex_revd.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_revd
@@ -608,17 +600,9 @@ $(BUILD_E)/equivalence/passed: $(FINAL_DB_E) $(BUILD_E)/synth/pbex.v
 
 reve-equivalence: $(BUILD_E)/equivalence/passed
 
-# E's bench: revision C's with the cases of E's patch. The simulator's exit
-# code does not follow a failed run, so each run must print its pass line.
+# E's bench: revision C's with the cases of E's patch
 reve-sim: $(DESIGN_E)
-	python3 scripts/design.py plusargs $(DESIGN_E) | while read -r plusargs; do \
-	  $(RUN_SIM) --top $(BENCH_TOP) $(addprefix -I ,$(shell python3 scripts/design.py bench_inc $(DESIGN_E))) \
-	    $(RTL_FILES_E) $(shell python3 scripts/design.py bench_files $(DESIGN_E)) $(SIM_MODELS) \
-	    $$plusargs +period_ns=8.1169 > $(BUILD_E)/logs/sim.log 2>&1; \
-	  grep -q "BENCH PASS" $(BUILD_E)/logs/sim.log && ! grep -q "BENCH FAIL" $(BUILD_E)/logs/sim.log \
-	    || { tail -20 $(BUILD_E)/logs/sim.log; echo "reve-sim: $$plusargs failed"; exit 1; }; \
-	  grep "BENCH PASS\|FIGURE\|idle cycles" $(BUILD_E)/logs/sim.log | sed "s/^/$$plusargs: /"; \
-	done
+	$(call bench_runs,$(DESIGN_E),$(RTL_FILES_E),$(BUILD_E)/logs/sim)
 
 # E's idle-ready case on D's RTL, where it must find eq_ready following the
 # flags between beats
@@ -745,11 +729,27 @@ BENCH_TOP   := $(shell python3 scripts/design.py bench_top)
 BENCH_FILES := $(shell python3 scripts/design.py bench_files)
 BENCH_INC   := $(addprefix -I ,$(shell python3 scripts/design.py bench_inc))
 
-sim:
-	python3 scripts/design.py plusargs | while read -r plusargs; do \
-	  $(RUN_SIM) --top $(BENCH_TOP) $(BENCH_INC) $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS) \
-	    $$plusargs +period_ns=8.1169 || exit 1; \
+# Every bench run of one design at its core period. The simulator's exit
+# code does not follow a failed bench run, so a run passes only with exit
+# code 0, its pass line and no fail line.
+# Arguments: design.json, RTL files, log folder
+define bench_runs
+@mkdir -p $(3)
+python3 scripts/design.py plusargs $(1) | while read -r plusargs; do \
+	  log=$(3)/sim_$$(echo $$plusargs | tr -c 'a-z0-9\n' _).log; \
+	  $(RUN_SIM) --top $(BENCH_TOP) $(addprefix -I ,$(shell python3 scripts/design.py bench_inc $(1))) \
+	    $(2) $(shell python3 scripts/design.py bench_files $(1)) $(SIM_MODELS) \
+	    $$plusargs +period_ns=$$(python3 scripts/design.py period clk $(1)) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $$log || grep -q "BENCH FAIL" $$log; then \
+	    tail -20 $$log; echo "bench run failed: $$plusargs (exit code $$status, $$log)"; exit 1; \
+	  fi; \
+	  grep "^BENCH PASS\|FIGURE\|idle cycles" $$log | sed "s/^/$$plusargs: /"; \
 	done
+endef
+
+sim:
+	$(call bench_runs,$(DESIGN),$(RTL_FILES),$(BUILD)/logs/sim)
 
 # ============================================================================
 # Sign-off and continuous integration
