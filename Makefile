@@ -19,10 +19,12 @@ STAMPS      := $(BUILD)/stamps
 STAMP       := python3 scripts/stamp.py
 
 # A level's own settings, read after revision A's, and the files of its own
-# steps, which join every stage's stamp (revision D)
-LEVEL          ?= pbex
-LEVEL_SETTINGS ?=
-LEVEL_FILES    ?=
+# steps, which join every stage's stamp (revision D). A speed grade's
+# design.json, which holds its periods, joins the synthesis stamp.
+LEVEL             ?= pbex
+LEVEL_SETTINGS    ?=
+LEVEL_FILES       ?=
+LEVEL_SYNTH_FILES ?=
 
 export BUILD THREADS SDC_FUNC SDC_SHIFT LEVEL LEVEL_SETTINGS
 
@@ -47,7 +49,7 @@ all: final
 SYNTH_NETLIST := $(BUILD)/synth/pbex.v
 
 $(STAMPS)/synth: FORCE
-	@$(STAMP) $@ $(RTL_FILES) $(SDC_FUNC) $(SYNTH_INPUTS)
+	@$(STAMP) $@ $(RTL_FILES) $(SDC_FUNC) $(SYNTH_INPUTS) $(LEVEL_SYNTH_FILES)
 
 $(SYNTH_NETLIST): $(STAMPS)/synth
 	$(RUN_SYNTH) $(RTL_FILES) 2>&1 | tee $(BUILD)/logs/synth.log; exit $${PIPESTATUS[0]}
@@ -632,6 +634,71 @@ reve-early: $(FINAL_DB_E)
 # The four-state reset run on E's RTL
 reve-xprop: reve-source
 	$(MAKE) --no-print-directory xprop XPROP_RTL="$(RTL_FILES_E)"
+
+# ============================================================================
+# Revision F: the 134.4 MHz speed grade, built again from RTL in D's die
+# ============================================================================
+
+# Revision C's, D's, E's and then F's own patch make F's RTL, bench and
+# specification in a copy. The stages are revision A's scripts with D's
+# settings and then F's, run in F's folder on that copy. The copy's
+# design.json gives the periods, which the constraints read from the
+# environment.
+BUILD_F      ?= build/pbex_revf
+STAMPS_F     := $(BUILD_F)/stamps
+SOURCE_F     := $(BUILD_F)/source
+DESIGN_F     := $(SOURCE_F)/design.json
+PATCH_F      := revf/revf.patch
+SETTINGS_F   := flow/settings_revf.tcl
+FINAL_DB_F   := $(BUILD_F)/final/pbex.odb
+
+$(shell mkdir -p $(BUILD_F)/logs $(STAMPS_F))
+
+$(STAMPS_F)/source: FORCE
+	@$(STAMP) $@ $(PATCH_C) $(PATCH_D) $(PATCH_E) $(PATCH_F) scripts/apply_eco.py $(RTL_FILES) $(BENCH_FILES) \
+	  design.json doc/specification.rst doc/interface.rst $(wildcard tests/cases/*)
+
+$(DESIGN_F): $(STAMPS_F)/source
+	python3 scripts/apply_eco.py $(PATCH_C) $(PATCH_D) $(PATCH_E) $(PATCH_F) $(SOURCE_F)
+
+revf-source: $(DESIGN_F)
+
+RTL_FILES_F = $(shell python3 scripts/design.py files $(DESIGN_F))
+PERIODS_F   = CORE_PERIOD=$(shell python3 scripts/design.py period clk $(DESIGN_F)) \
+              AXI_PERIOD=$(shell python3 scripts/design.py period s_axi_aclk $(DESIGN_F))
+FILES_F     := $(SETTINGS_D) $(SETTINGS_F) revf/revd_pins.txt flow/revd_place_global.tcl flow/revf_clock_lead.tcl \
+               flow/revd_shift_hold.tcl $(SDC_SHIFT)
+REVF_MAKE   = $(MAKE) --no-print-directory BUILD=$(BUILD_F) DESIGN=$(DESIGN_F) LEVEL=pbex_revf \
+              LEVEL_SETTINGS=$(SETTINGS_F) LEVEL_FILES="$(FILES_F)" LEVEL_SYNTH_FILES=$(DESIGN_F) \
+              SIGNOFF_CFG=signoff/pbex_revf.toml SIGNOFF_RUN=pbex_revf EARLY_OUT=early_revf $(PERIODS_F)
+
+# revf-TARGET makes revision A's TARGET for revision F
+REVF_TARGETS := synth floorplan place_global place cts route final units-picture views views-readback \
+                views-figures equivalence check-placed check-floorplan early
+
+.PHONY: revf-source revf revf-sim signoff-revf ci-signoff-revf revf-xprop revf-pins $(addprefix revf-,$(REVF_TARGETS))
+
+$(addprefix revf-,$(REVF_TARGETS)): revf-%: $(DESIGN_F)
+	$(REVF_MAKE) $*
+
+revf: $(DESIGN_F)
+	$(REVF_MAKE) gds
+
+revf-sim: $(DESIGN_F)
+	$(call bench_runs,$(DESIGN_F),$(RTL_FILES_F),$(BUILD_F)/logs/sim)
+
+ci-signoff-revf: revf-source
+	signoff run signoff/pbex_revf.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_revf
+
+# The four-state reset run on F's RTL
+revf-xprop: revf-source
+	$(MAKE) --no-print-directory xprop XPROP_RTL="$(RTL_FILES_F)"
+
+# F's pins against revision D's, whose slot F takes
+revf-pins: $(DESIGN_F)
+	$(REVF_MAKE) $(BUILD_F)/3_1_gpl.def
+	python3 scripts/pin_compare.py $(BUILD_D)/final/pbex.def $(BUILD_F)/3_1_gpl.def --moved revf/moved_pins.txt
+
 
 # ============================================================================
 # Hand-off views read back, and the figures of the run records

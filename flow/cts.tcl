@@ -19,6 +19,7 @@ estimate_parasitics -placement
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size {*}[router_options clock_tree_synthesis]
+level_step clock_tree
 
 # Port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1

@@ -167,6 +167,28 @@ set channel_a_mid [expr {($row_y(2) + $macro_height + $row_y(1)) / 2}]
 set channel_b_mid [expr {($row_y(4) + $macro_height + $row_y(3)) / 2}]
 set channels_mid  [expr {($channel_a_mid + $channel_b_mid) / 2}]
 
+# A level that takes another's slot places every signal pin where that
+# level's table has it, with the pin shapes of the groups below
+if {[info exists pin_table]} {
+  set pin_size($pin_layer_ns) [list 0.2 0.72]
+  set pin_size($pin_layer_ew) [list 0.72 0.2]
+  set table [open [file join [file dirname $flow_dir] $pin_table]]
+  set placed_pins 0
+  while {[gets $table line] >= 0} {
+    if {[string match "#*" $line] || [llength $line] != 6} {
+      continue
+    }
+    lassign $line edge order name layer x y
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $pin_size($layer)
+    incr placed_pins
+  }
+  close $table
+  if {$placed_pins != [llength [get_ports *]]} {
+    error "$pin_table places $placed_pins pins of [llength [get_ports *]]"
+  }
+  set pin_groups {}
+}
+
 # Groups that share an edge and an anchor are placed as one
 set pin_regions [dict create]
 foreach {pattern edge anchor} $pin_groups {
@@ -199,8 +221,10 @@ dict for {key names} $pin_regions {
   puts "pins on $edge $low to $high: [llength $names]"
 }
 
-place_pins -hor_layers $pin_layer_ew -ver_layers $pin_layer_ns \
-  -min_distance $pin_pitch_tracks -min_distance_in_tracks -corner_avoidance $pin_corner_keep
+if {![info exists pin_table]} {
+  place_pins -hor_layers $pin_layer_ew -ver_layers $pin_layer_ns \
+    -min_distance $pin_pitch_tracks -min_distance_in_tracks -corner_avoidance $pin_corner_keep
+}
 
 # ============================================================================
 # Power grid

@@ -1,0 +1,198 @@
+# ============================================================================
+# revf_clock_lead.tcl : column macros clocked ahead of the registers
+# ============================================================================
+# Sourced by cts.tcl once the tree is built, ahead of timing repair
+
+# The column macros' read data leaves about 6.8 ns after their clock at the
+# slow corner, so at 7.4404 ns their capture registers need the macro clock
+# ahead of their own. Each column macro gets a buffer of its own beside its
+# clock pin, driven from the ancestor net of its leaf whose arrival brings
+# the pin nearest the lead on its capture registers' mean arrival.
+
+set lead_block [ord::get_db_block]
+set lead_dbu   [$lead_block getDbUnitsPerMicron]
+
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Latest arrival of the clock at a pin, after the clock's edge, in ns
+proc clock_arrival {pin_name} {
+  set pin [get_pins $pin_name]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    error "no clock arrival at $pin_name"
+  }
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Nets from the leaf up to the root buffer's output, with the arrival at
+# each net's first load
+proc ancestor_nets {net} {
+  set found [list]
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      break
+    }
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || [driver_of $input] eq ""} {
+      break
+    }
+    lappend found $input
+    set net $input
+  }
+  return $found
+}
+
+# Clock pins of the registers that a macro's read data reaches through
+# buffers and inverters alone
+proc capture_clock_pins {inst} {
+  set pins [dict create]
+  set nets [list]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set load_inst [$load getInst]
+      set master [[$load_inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+        foreach term [$load_inst getITerms] {
+          if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+            lappend nets [$term getNet]
+          }
+        }
+      } elseif {[$load_inst findITerm CLK] ne "NULL"} {
+        dict set pins [$load_inst getName]/CLK 1
+      }
+    }
+  }
+  return [dict keys $pins]
+}
+
+proc mean_arrival {pin_names} {
+  set total 0.0
+  foreach pin_name $pin_names {
+    set total [expr {$total + [clock_arrival $pin_name]}]
+  }
+  return [expr {$total / [llength $pin_names]}]
+}
+
+# ============================================================================
+# Lead
+# ============================================================================
+
+set register_mean [mean_clock_arrival core_clk $clock_lead_corner]
+set lead_master   [[ord::get_db] findMaster $clock_lead_buffer]
+
+set lead_report [open $report_dir/4_cts.lead.rpt w]
+puts $lead_report [format "registers' mean arrival %.3f ns, lead aimed at %.3f ns, %s corner" \
+  $register_mean $column_macro_lead $clock_lead_corner]
+puts $lead_report [format "%-52s %8s %8s %8s %8s %8s  %s" macro capture before after lead "on mean" net]
+
+set column_macros [list]
+foreach inst [$lead_block getInsts] {
+  if {[[$inst getMaster] getName] eq $column_macro} {
+    lappend column_macros $inst
+  }
+}
+
+set index 0
+foreach inst $column_macros {
+  set name      [$inst getName]
+  set clock_pin [$inst findITerm A_CLK]
+  set leaf      [$clock_pin getNet]
+  set before    [clock_arrival $name/A_CLK]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+
+  set capture_pins [capture_clock_pins $inst]
+  if {![llength $capture_pins]} {
+    error "$name reaches no capture register"
+  }
+  set capture_mean [mean_arrival $capture_pins]
+  set lead_target  [expr {$capture_mean - $column_macro_lead}]
+
+  # The buffer stands beside the pin, and its net joins the tree
+  set buffer [odb::dbInst_create $lead_block $lead_master clock_lead_$index]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set lead_net [odb::dbNet_create $lead_block clock_lead_net_$index]
+  $lead_net setSigType CLOCK
+  [$buffer findITerm X] connect $lead_net
+  $clock_pin disconnect
+  $clock_pin connect $lead_net
+
+  # Each ancestor in turn, from the leaf's parent up, until the pin is no
+  # later than the target; the nearer of that one and the one before stays
+  set best ""
+  set best_gap ""
+  foreach ancestor [ancestor_nets $leaf] {
+    if {[load_count $ancestor] >= $clock_fanout_limit} {
+      continue
+    }
+    [$buffer findITerm A] connect $ancestor
+    estimate_parasitics -placement
+    set arrival [clock_arrival $name/A_CLK]
+    set gap [expr {abs($arrival - $lead_target)}]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $ancestor
+      set best_gap $gap
+    }
+    [$buffer findITerm A] disconnect
+    if {$arrival <= $lead_target} {
+      break
+    }
+  }
+  if {$best eq ""} {
+    error "no ancestor of [$leaf getName] can drive the lead buffer of $name"
+  }
+  [$buffer findITerm A] connect $best
+
+  # A leaf left without loads goes, with its buffer
+  if {[load_count $leaf] == 0} {
+    set leaf_driver [driver_of $leaf]
+    set leaf_buffer [$leaf_driver getInst]
+    odb::dbInst_destroy $leaf_buffer
+    odb::dbNet_destroy $leaf
+  }
+
+  estimate_parasitics -placement
+  set after [clock_arrival $name/A_CLK]
+  puts $lead_report [format "%-52s %8.3f %8.3f %8.3f %8.3f %8.3f  %s" $name $capture_mean $before $after \
+    [expr {$capture_mean - $after}] [expr {$register_mean - $after}] [$best getName]]
+  incr index
+}
+close $lead_report
+puts [exec cat $report_dir/4_cts.lead.rpt]
