@@ -694,6 +694,20 @@ ci-signoff-revf: revf-source
 revf-xprop: revf-source
 	$(MAKE) --no-print-directory xprop XPROP_RTL="$(RTL_FILES_F)"
 
+# Revision D's routed layout timed by path class at D's periods and at F's,
+# on the parasitics of D's sign-off run (SIGNOFF_RUN_D), one corner a session
+REVF_ON_REVD ?= build/revf_on_revd
+
+.PHONY: revf-on-revd
+revf-on-revd: $(DESIGN_F)
+	for corner in slow fast; do \
+	  spef=$(PARASITICS_D)/$$( [ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C ).spef; \
+	  for periods in "" "$(PERIODS_F)"; do \
+	    env $$periods DEF=$(BUILD_D)/final/pbex.def SPEF=$$spef CORNER=$$corner REPORTS=$(REVF_ON_REVD) \
+	      $(LAYOUT_RUN) scripts/revf_on_revd.tcl || exit 1; \
+	  done; \
+	done
+
 # F's pins against revision D's, whose slot F takes
 revf-pins: $(DESIGN_F)
 	$(REVF_MAKE) $(BUILD_F)/3_1_gpl.def

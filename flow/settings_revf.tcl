@@ -13,7 +13,8 @@ source [file join [file dirname [file normalize [info script]]] settings_revd.tc
 # arrival at the slow corner. D's read path kept +0.525 ns at 8.1169 ns with
 # the macro clocked 0.197 ns after its capture register, so at 7.4404 ns it
 # misses by about 0.15 ns. A lead of 0.35 ns gives it about 0.55 ns back,
-# and the macros' address and data inputs, which keep about 5 ns, pay for it.
+# and the macros' inputs pay for it: on D's layout at 7.4404 ns the address
+# keeps 2.5 ns, the write data 3.4 ns and the enables 1.3 ns.
 set column_macro_lead    0.35
 set clock_lead_corner    slow
 set clock_lead_buffer    sg13g2_buf_8
