@@ -5,9 +5,11 @@
 
 # The column macros' read data leaves about 6.8 ns after their clock at the
 # slow corner, so at 7.4404 ns their capture registers need the macro clock
-# ahead of their own. Each column macro gets a buffer of its own beside its
-# clock pin, driven from the ancestor net of its leaf whose arrival brings
-# the pin nearest the lead on its capture registers' mean arrival.
+# ahead of their own. Each column macro gets a buffer of its own, driven
+# from one ancestor net of its leaf: the nearest one that
+# gives the read paths their target slack, or else the one that gives them
+# the most, while the macro's inputs keep their reserve. The nearest keeps
+# the tree's skew over all sinks smallest.
 
 set lead_block [ord::get_db_block]
 set lead_dbu   [$lead_block getDbUnitsPerMicron]
@@ -114,13 +116,37 @@ proc mean_arrival {pin_names} {
 # Lead
 # ============================================================================
 
+# Worst setup slack of the paths that a macro launches and of those that it
+# captures, at the slow corner
+proc read_slack {name} {
+  set path_end [find_timing_paths -from [get_cells $name] -path_delay max -corner $::clock_lead_corner]
+  return [expr {$path_end eq "" ? 1e9 : [get_property $path_end slack]}]
+}
+
+proc input_slack {name} {
+  set path_end [find_timing_paths -to [get_cells $name] -path_delay max -corner $::clock_lead_corner]
+  return [expr {$path_end eq "" ? 1e9 : [get_property $path_end slack]}]
+}
+
 set register_mean [mean_clock_arrival core_clk $clock_lead_corner]
 set lead_master   [[ord::get_db] findMaster $clock_lead_buffer]
 
+# The skew over all sinks counts the macros too, so no macro is clocked
+# earlier than the latest register less the skew bound. Arrivals here carry
+# the late derate, and so does the bound.
+set register_latest 0.0
+foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+  set register_latest [expr {max($register_latest, [clock_arrival [get_full_name $pin]])}]
+}
+set lead_floor [expr {$register_latest - $macro_skew_bound * $clock_late_derate}]
+
 set lead_report [open $report_dir/4_cts.lead.rpt w]
-puts $lead_report [format "registers' mean arrival %.3f ns, lead aimed at %.3f ns, %s corner" \
-  $register_mean $column_macro_lead $clock_lead_corner]
-puts $lead_report [format "%-52s %8s %8s %8s %8s %8s  %s" macro capture before after lead "on mean" net]
+puts $lead_report [format "registers' mean arrival %.3f ns, latest %.3f ns, macros no earlier than %.3f ns" \
+  $register_mean $register_latest $lead_floor]
+puts $lead_report [format "read target %.3f ns, input reserve %.3f ns, %s corner, late derate" \
+  $macro_read_target $macro_input_reserve $clock_lead_corner]
+puts $lead_report [format "%-52s %8s %8s %8s %8s %8s %8s %8s  %s" macro capture before after lead "on mean" \
+  read input net]
 
 set column_macros [list]
 foreach inst [$lead_block getInsts] {
@@ -135,18 +161,17 @@ foreach inst $column_macros {
   set clock_pin [$inst findITerm A_CLK]
   set leaf      [$clock_pin getNet]
   set before    [clock_arrival $name/A_CLK]
-  lassign [$clock_pin getAvgXY] found pin_x pin_y
 
   set capture_pins [capture_clock_pins $inst]
   if {![llength $capture_pins]} {
     error "$name reaches no capture register"
   }
   set capture_mean [mean_arrival $capture_pins]
-  set lead_target  [expr {$capture_mean - $column_macro_lead}]
 
-  # The buffer stands beside the pin, and its net joins the tree
+  # The buffer stands beside the driver of the net that feeds it, so that
+  # the tree above sees one more input pin and no long wire, and the buffer
+  # drives the wire to the macro
   set buffer [odb::dbInst_create $lead_block $lead_master clock_lead_$index]
-  $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   set lead_net [odb::dbNet_create $lead_block clock_lead_net_$index]
   $lead_net setSigType CLOCK
@@ -154,30 +179,37 @@ foreach inst $column_macros {
   $clock_pin disconnect
   $clock_pin connect $lead_net
 
-  # Each ancestor in turn, from the leaf's parent up, until the pin is no
-  # later than the target; the nearer of that one and the one before stays
+  # Each ancestor in turn, from the leaf's parent up, until the read paths
+  # meet their target, or the inputs would fall under their reserve or the
+  # pin under the skew floor
   set best ""
-  set best_gap ""
+  set best_slack ""
   foreach ancestor [ancestor_nets $leaf] {
     if {[load_count $ancestor] >= $clock_fanout_limit} {
       continue
     }
+    $buffer setLocation {*}[[[driver_of $ancestor] getInst] getLocation]
     [$buffer findITerm A] connect $ancestor
     estimate_parasitics -placement
+    set read    [read_slack $name]
+    set input   [input_slack $name]
     set arrival [clock_arrival $name/A_CLK]
-    set gap [expr {abs($arrival - $lead_target)}]
-    if {$best eq "" || $gap < $best_gap} {
-      set best $ancestor
-      set best_gap $gap
-    }
     [$buffer findITerm A] disconnect
-    if {$arrival <= $lead_target} {
+    if {$input < $macro_input_reserve || $arrival < $lead_floor} {
+      break
+    }
+    if {$best eq "" || $read > $best_slack} {
+      set best $ancestor
+      set best_slack $read
+    }
+    if {$read >= $macro_read_target} {
       break
     }
   }
   if {$best eq ""} {
     error "no ancestor of [$leaf getName] can drive the lead buffer of $name"
   }
+  $buffer setLocation {*}[[[driver_of $best] getInst] getLocation]
   [$buffer findITerm A] connect $best
 
   # A leaf left without loads goes, with its buffer
@@ -190,8 +222,9 @@ foreach inst $column_macros {
 
   estimate_parasitics -placement
   set after [clock_arrival $name/A_CLK]
-  puts $lead_report [format "%-52s %8.3f %8.3f %8.3f %8.3f %8.3f  %s" $name $capture_mean $before $after \
-    [expr {$capture_mean - $after}] [expr {$register_mean - $after}] [$best getName]]
+  puts $lead_report [format "%-52s %8.3f %8.3f %8.3f %8.3f %8.3f %+8.3f %+8.3f  %s" $name $capture_mean $before \
+    $after [expr {$capture_mean - $after}] [expr {$register_mean - $after}] [read_slack $name] \
+    [input_slack $name] [$best getName]]
   incr index
 }
 close $lead_report

@@ -9,15 +9,23 @@ source [file join [file dirname [file normalize [info script]]] settings_revd.tc
 # Clock tree
 # ============================================================================
 
-# Lead of each column macro's clock pin on its capture registers' mean
-# arrival at the slow corner. D's read path kept +0.525 ns at 8.1169 ns with
-# the macro clocked 0.197 ns after its capture register, so at 7.4404 ns it
-# misses by about 0.15 ns. A lead of 0.35 ns gives it about 0.55 ns back,
-# and the macros' inputs pay for it: on D's layout at 7.4404 ns the address
-# keeps 2.5 ns, the write data 3.4 ns and the enables 1.3 ns.
-set column_macro_lead    0.35
+# Each column macro's clock pin is taken ahead of its capture registers until
+# its read paths keep their target slack at the slow corner, while its
+# address, data and enable inputs keep their reserve. D's read path kept +0.525 ns at 8.1169 ns
+# with the macro clocked 0.197 ns after its capture register, so at 7.4404 ns
+# it misses by about 0.15 ns and needs a lead of about 0.3 ns. On D's layout
+# at 7.4404 ns the inputs keep 2.5 ns (address), 3.4 ns (write data) and
+# 1.3 ns (enables).
+set macro_read_target    0.30
+set macro_input_reserve  0.50
+
+# No macro is clocked earlier than the latest register less this bound. The
+# limit on the skew over all sinks is 0.6 ns, and routing has moved the
+# sinks by up to about 30 ps against the tree's estimate.
+set macro_skew_bound     0.55
+set clock_late_derate    1.05
 set clock_lead_corner    slow
-set clock_lead_buffer    sg13g2_buf_8
+set clock_lead_buffer    sg13g2_buf_16
 set clock_fanout_limit   8
 
 # ============================================================================
