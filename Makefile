@@ -709,9 +709,10 @@ revf-on-revd: $(DESIGN_F)
 	done
 
 # F's pins against revision D's, whose slot F takes
-revf-pins: $(DESIGN_F)
-	$(REVF_MAKE) $(BUILD_F)/3_1_gpl.def
-	python3 scripts/pin_compare.py $(BUILD_D)/final/pbex.def $(BUILD_F)/3_1_gpl.def --moved revf/moved_pins.txt
+revf-pins: $(DESIGN_F) $(DESIGN_D)
+	$(REVD_MAKE) final
+	$(REVF_MAKE) final
+	python3 scripts/pin_compare.py $(BUILD_D)/final/pbex.def $(BUILD_F)/final/pbex.def --moved revf/moved_pins.txt
 
 
 # ============================================================================
@@ -892,10 +893,10 @@ spares:
 # go one after the other
 SIGNOFF_FLAGS ?=
 
-signoff: views revb-views revc-views revd-views reve-views
+signoff: views revb-views revc-views revd-views reve-views revf-views
 	signoff run $(SIGNOFF_CFG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pbex
 	@failed=0; \
-	for check in $(OWN_CHECKS) reset-tree signoff-revb signoff-revc signoff-revd signoff-reve; do \
+	for check in $(OWN_CHECKS) reset-tree signoff-revb signoff-revc signoff-revd signoff-reve signoff-revf; do \
 	  $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "own check failed: $$check"; }; \
 	done; \
 	test $$failed -eq 0
@@ -952,9 +953,24 @@ signoff-reve: reve-views
 	done; \
 	test $$failed -eq 0
 
+# Revision F reads D's targets through LEVEL, its own chains, RTL and periods,
+# and compares its pins with D's layout
+REVF_CHECKS = LEVEL=pbex_revf FINAL_DEF=$(BUILD_F)/final/pbex.def FINAL_NETLIST=$(BUILD_F)/final/pbex.v \
+              CHAIN_ORDER=$(BUILD_F)/scan_chains.txt PARASITICS=$(SIGNOFF_OUT)/pbex_revf/parasitics \
+              XPROP_RTL="$(RTL_FILES_F)" $(PERIODS_F)
+
+signoff-revf: revf-views
+	signoff run signoff/pbex_revf.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/pbex_revf
+	@failed=0; \
+	for check in clock-tree utilization hold-buffers xprop xprop-netlist scan-shift reset-tree spares revf-pins; do \
+	  $(MAKE) --no-print-directory $$check $(REVF_CHECKS) || { failed=$$((failed + 1)); echo "own check failed: $$check"; }; \
+	done; \
+	test $$failed -eq 0
+
 # Each step runs even when an earlier one fails, and the last line counts them
-CI_STEPS := ci-signoff ci-signoff-revc ci-signoff-revd ci-signoff-reve reve-xprop check-placed equivalence early early-revb \
-            early-revc check-floorplan revd-check-placed revd-equivalence revd-early revd-check-floorplan reve-early
+CI_STEPS := ci-signoff ci-signoff-revc ci-signoff-revd ci-signoff-reve ci-signoff-revf reve-xprop revf-xprop check-placed \
+            equivalence early early-revb early-revc check-floorplan revd-check-placed revd-equivalence revd-early \
+            revd-check-floorplan reve-early revf-check-placed revf-equivalence revf-early revf-check-floorplan
 
 ci-signoff:
 	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci

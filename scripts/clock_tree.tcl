@@ -111,6 +111,20 @@ foreach clock {core_clk axi_clk} {
   puts [format "%-9s latest   %6.3f ns at %s" "" {*}$last]
 }
 
+# The registers alone, without the macros' clock pins, for the tree's own
+# balance; the limit holds over all sinks
+set macro_masters [lsort -unique [lmap name $macro_names {[[[ord::get_db_block] findInst $name] getMaster] getName}]]
+set register_pins [list]
+foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ni $macro_masters} {
+    lappend register_pins $pin
+  }
+}
+set register_arrivals [sink_arrivals core_clk $register_pins]
+set register_skew [expr {[lindex $register_arrivals end 0] - [lindex $register_arrivals 0 0]}]
+puts [format "core_clk registers alone: %d sinks  skew %6.3f ns, earliest %6.3f ns, latest %6.3f ns" \
+  [llength $register_arrivals] $register_skew [lindex $register_arrivals 0 0] [lindex $register_arrivals end 0]]
+
 set macro_pins [llength [macro_sinks core_clk]]
 puts "core_clk macro clock pins: $macro_pins of [llength $macro_names] macros"
 puts [format "tree latency gap (core_clk mean less axi_clk mean): %+.3f ns" [expr {$mean(core_clk) - $mean(axi_clk)}]]
