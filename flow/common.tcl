@@ -164,11 +164,13 @@ proc report_stage_timing {stage} {
 # Steps of a level's own
 # ============================================================================
 
-# A level's settings may name a script for a point of the flow, which then
-# runs there at the global level
+# A level's settings may name scripts for a point of the flow, which then
+# run there in order at the global level
 proc level_step {point} {
   if {[info exists ::level_steps] && [dict exists $::level_steps $point]} {
-    uplevel #0 [list source [file join $::flow_dir [dict get $::level_steps $point]]]
+    foreach script [dict get $::level_steps $point] {
+      uplevel #0 [list source [file join $::flow_dir $script]]
+    }
   }
 }
 

@@ -61,6 +61,7 @@ puts [format "AXI tree delay: %d cells, gap %.3f ns at the %s corner" [llength $
 # ============================================================================
 
 repair_timing -setup -setup_margin $setup_margin
+level_step hold_repair
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 detailed_placement

@@ -129,7 +129,7 @@ proc input_slack {name} {
 }
 
 set register_mean [mean_clock_arrival core_clk $clock_lead_corner]
-set lead_master   [[ord::get_db] findMaster $clock_lead_buffer]
+set lead_master   [[ord::get_db] findMaster [lindex $clock_lead_buffers end]]
 
 # The skew over all sinks counts the macros too, so no macro is clocked
 # earlier than the latest register less the skew bound. Arrivals here carry
@@ -179,9 +179,11 @@ foreach inst $column_macros {
   $clock_pin disconnect
   $clock_pin connect $lead_net
 
-  # Each ancestor in turn, from the leaf's parent up, until the read paths
-  # meet their target, or the inputs would fall under their reserve or the
-  # pin under the skew floor
+  # Each ancestor in turn, from the leaf's parent up, and on each the buffer
+  # sizes from the slowest, until the read paths meet their target. A choice
+  # that leaves the inputs under their reserve or the pin under the skew
+  # floor is passed over, and an ancestor on which even the slowest buffer
+  # is too early ends the search.
   set best ""
   set best_slack ""
   foreach ancestor [ancestor_nets $leaf] {
@@ -190,27 +192,49 @@ foreach inst $column_macros {
     }
     $buffer setLocation {*}[[[driver_of $ancestor] getInst] getLocation]
     [$buffer findITerm A] connect $ancestor
-    estimate_parasitics -placement
-    set read    [read_slack $name]
-    set input   [input_slack $name]
-    set arrival [clock_arrival $name/A_CLK]
+    set usable 0
+    foreach size $clock_lead_buffers {
+      $buffer swapMaster [[ord::get_db] findMaster $size]
+      estimate_parasitics -placement
+      set read    [read_slack $name]
+      set input   [input_slack $name]
+      set arrival [clock_arrival $name/A_CLK]
+      if {$input < $macro_input_reserve || $arrival < $lead_floor} {
+        continue
+      }
+      set usable 1
+      if {$best eq "" || $read > $best_slack} {
+        set best [list $ancestor $size]
+        set best_slack $read
+      }
+      if {$read >= $macro_read_target} {
+        break
+      }
+    }
     [$buffer findITerm A] disconnect
-    if {$input < $macro_input_reserve || $arrival < $lead_floor} {
-      break
-    }
-    if {$best eq "" || $read > $best_slack} {
-      set best $ancestor
-      set best_slack $read
-    }
-    if {$read >= $macro_read_target} {
+    if {!$usable || $best_slack >= $macro_read_target} {
       break
     }
   }
+
+  # A macro that no ancestor can lead stays on its leaf, and the report
+  # names its leaf instead
   if {$best eq ""} {
-    error "no ancestor of [$leaf getName] can drive the lead buffer of $name"
+    $clock_pin disconnect
+    $clock_pin connect $leaf
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $lead_net
+    estimate_parasitics -placement
+    set after [clock_arrival $name/A_CLK]
+    puts $lead_report [format "%-52s %8.3f %8.3f %8.3f %8.3f %8.3f %+8.3f %+8.3f  %s (no lead)" $name $capture_mean \
+      $before $after [expr {$capture_mean - $after}] [expr {$register_mean - $after}] [read_slack $name] \
+      [input_slack $name] [$leaf getName]]
+    continue
   }
-  $buffer setLocation {*}[[[driver_of $best] getInst] getLocation]
-  [$buffer findITerm A] connect $best
+  lassign $best best_net best_size
+  $buffer setLocation {*}[[[driver_of $best_net] getInst] getLocation]
+  $buffer swapMaster [[ord::get_db] findMaster $best_size]
+  [$buffer findITerm A] connect $best_net
 
   # A leaf left without loads goes, with its buffer
   if {[load_count $leaf] == 0} {
@@ -224,7 +248,7 @@ foreach inst $column_macros {
   set after [clock_arrival $name/A_CLK]
   puts $lead_report [format "%-52s %8.3f %8.3f %8.3f %8.3f %8.3f %+8.3f %+8.3f  %s" $name $capture_mean $before \
     $after [expr {$capture_mean - $after}] [expr {$register_mean - $after}] [read_slack $name] \
-    [input_slack $name] [$best getName]]
+    [input_slack $name] "[$best_net getName] $best_size"]
   incr index
 }
 close $lead_report

@@ -11,11 +11,11 @@ source [file join [file dirname [file normalize [info script]]] settings_revd.tc
 
 # Each column macro's clock pin is taken ahead of its capture registers until
 # its read paths keep their target slack at the slow corner, while its
-# address, data and enable inputs keep their reserve. D's read path kept +0.525 ns at 8.1169 ns
-# with the macro clocked 0.197 ns after its capture register, so at 7.4404 ns
-# it misses by about 0.15 ns and needs a lead of about 0.3 ns. On D's layout
-# at 7.4404 ns the inputs keep 2.5 ns (address), 3.4 ns (write data) and
-# 1.3 ns (enables).
+# address, data and enable inputs keep their reserve. D's read path kept
+# +0.525 ns at 8.1169 ns with the macro clocked 0.197 ns after its capture
+# register, so at 7.4404 ns it misses by about 0.15 ns and needs a lead of
+# about 0.3 ns. On D's layout at 7.4404 ns the inputs keep 2.5 ns (address),
+# 3.4 ns (write data) and 1.3 ns (enables).
 set macro_read_target    0.30
 set macro_input_reserve  0.50
 
@@ -25,7 +25,9 @@ set macro_input_reserve  0.50
 set macro_skew_bound     0.55
 set clock_late_derate    1.05
 set clock_lead_corner    slow
-set clock_lead_buffer    sg13g2_buf_16
+
+# Lead buffers from the slowest, each driving the wire to its macro
+set clock_lead_buffers   {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_fanout_limit   8
 
 # ============================================================================
@@ -35,12 +37,19 @@ set clock_fanout_limit   8
 set level_steps {
   global_placement  revd_place_global.tcl
   clock_tree        revf_clock_lead.tcl
+  hold_repair       revf_port_path.tcl
   routed_repair     revd_shift_hold.tcl
 }
 
 # ============================================================================
-# Pins
+# Port to port
 # ============================================================================
 
-# Every signal pin stands where revision D's released layout has it
-set pin_table            revf/revd_pins.txt
+# Outputs that an input reaches in the same cycle. The path from the eq_
+# flags to eq_ready has 0.790 ns between the budgets. The repairs' hold
+# margin put a delay cell of 0.27 to 0.31 ns on it, shared by all three
+# inputs, where sign-off's hold needs none. The gates from the input
+# buffers and registers to each such output are held after setup repair
+# at the tree, ahead of hold repair.
+set held_port_outputs    {eq_ready}
+set held_port_cells      32

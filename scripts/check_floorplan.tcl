@@ -69,12 +69,12 @@ set pin_targets {
   scan_*   top     {0.40 0.60}
 }
 
-# Revision D: the chip's slot, its utilization fixed from its first routed
+# Revisions D to F: the chip's slot, its utilization fixed from D's first routed
 # database, a narrower west strip that widens the vertical channel, channels
 # of their own heights, and the map bytes beside the sequencer and parser
 # fence in the north band
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "pbex"}]
-if {$level in {pbex_revd pbex_reve}} {
+if {$level in {pbex_revd pbex_reve pbex_revf}} {
   set target_utilization   62.0
   set target_west_strip    80.0
   set target_column_gap    80.0

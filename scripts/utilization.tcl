@@ -14,10 +14,10 @@ set utilization_window  1.5
 set target_aspect       1.6
 set aspect_tolerance    0.02
 
-# Revisions D and E fill the chip's smaller slot, and the target was fixed from
+# Revisions D to F fill the chip's smaller slot, and the target was fixed from
 # D's first routed database
 set level [env_or LEVEL pbex]
-if {$level in {pbex_revd pbex_reve}} {
+if {$level in {pbex_revd pbex_reve pbex_revf}} {
   set target_utilization 62.0
 }
 

@@ -87,8 +87,9 @@ recovery_slack_min_ns = "2.0"
 spare_cells_min_pct   = "0.9"
 spare_places_min      = "24"
 
-# Utilization in D's die, with F's cell area
+# Utilization in D's die: D's target of 62% within 1.5 points, which F's
+# cap of 690,000 um2 of standard cells (62.7%) keeps
 [[goal]]
 figure = "utilisation_pct"
 min    = 60.5
-max    = 64.0
+max    = 63.5
