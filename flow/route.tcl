@@ -29,6 +29,9 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The router writes a congestion report only where it overflows, so an
+# earlier run's reports go first
+file delete $report_dir/5_1_grt.congestion.rpt $report_dir/5_2_grt.congestion.rpt
 global_route -guide_file $build/route.guide -congestion_iterations 100 \
   -congestion_report_file $report_dir/5_1_grt.congestion.rpt -verbose
 
