@@ -710,8 +710,9 @@ revf-on-revd: $(DESIGN_F)
 	done
 
 # F's pins against revision D's, whose slot F takes
-revf-pins: $(DESIGN_F) $(DESIGN_D)
-	$(REVD_MAKE) final
+# D is not built from here, since F's periods stand in this make's variables
+revf-pins: $(DESIGN_F)
+	@test -f $(BUILD_D)/final/pbex.def || { echo "revf-pins: no layout of revision D, make revd first"; exit 1; }
 	$(REVF_MAKE) final
 	python3 scripts/pin_compare.py $(BUILD_D)/final/pbex.def $(BUILD_F)/final/pbex.def --moved revf/moved_pins.txt
 

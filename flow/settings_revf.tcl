@@ -20,9 +20,10 @@ set macro_read_target    0.30
 set macro_input_reserve  0.50
 
 # No macro is clocked earlier than the latest register less this bound. The
-# limit on the skew over all sinks is 0.6 ns, and routing has moved the
-# sinks by up to about 30 ps against the tree's estimate.
-set macro_skew_bound     0.55
+# limit on the skew over all sinks is 0.6 ns, and on F's first layout the
+# latest register came out 0.1 ns later after routing than the tree's
+# estimate, with a bound of 0.55 ns giving 0.621 ns at sign-off.
+set macro_skew_bound     0.45
 set clock_late_derate    1.05
 set clock_lead_corner    slow
 

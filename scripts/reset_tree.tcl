@@ -6,11 +6,11 @@ source [file join [file dirname [file normalize [info script]]] layout_session.t
 
 set check "reset_tree"
 
-# The recovery target of revisions D and E stands in their sign-off
+# The recovery target of revisions D to F stands in their sign-off
 # configurations. Other levels are reported only, for comparison.
 set level [env_or LEVEL pbex]
 set recovery_limit ""
-if {$level in {pbex_revd pbex_reve}} {
+if {$level in {pbex_revd pbex_reve pbex_revf}} {
   set recovery_limit [level_target $check $level recovery_slack_min_ns]
 }
 set corner [env_or CORNER slow]
@@ -66,7 +66,8 @@ lassign [worst_path min] removal_slack
 # ============================================================================
 
 # The tree starts at the output of the synchronizer's bypass multiplexer,
-# which the second stage of u_core_reset drives beside its scan path
+# which the second stage of u_core_reset drives beside its scan path,
+# directly or through repair buffers
 set stage ""
 foreach inst [$block getInsts] {
   if {[regexp {^u_core_reset\.stages\\?\[1} [$inst getName]]} {
@@ -77,11 +78,24 @@ if {$stage eq ""} {
   give_up $check "no second stage of u_core_reset"
 }
 set root ""
-foreach iterm [[[$stage findITerm Q] getNet] getITerms] {
-  if {[$iterm isInputSignal] && [string match *mux2* [[[$iterm getInst] getMaster] getName]]} {
-    foreach output [[$iterm getInst] getITerms] {
-      if {[$output isOutputSignal]} {
-        set root [$output getNet]
+set stage_nets [list [[$stage findITerm Q] getNet]]
+while {[llength $stage_nets] && $root eq ""} {
+  set net [lindex $stage_nets 0]
+  set stage_nets [lrange $stage_nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match *mux2* $master] || [string match sg13g2_buf_* $master]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          if {[string match *mux2* $master]} {
+            set root [$output getNet]
+          } else {
+            lappend stage_nets [$output getNet]
+          }
+        }
       }
     }
   }
