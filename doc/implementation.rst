@@ -713,3 +713,170 @@ stand in ``signoff/pbex_reve.toml``.
 * The spares check takes the used spare from ``spares_used``, reports it as
   used and holds the 407 others to D's targets (0.9% of the placed cells, 24
   places, a scan flop in each).
+
+10. Revision F
+==============
+
+Revision F is the 134.4 MHz speed grade of revision E's function. It is built
+again from RTL in revision D's die, under ``signoff/pbex_revf.toml``, with
+revision B's tightened limits. Its RTL is the frozen RTL with revision C's,
+D's and E's patches and then ``revf/revf.patch`` applied to a copy in
+``build/pbex_revf/source``. The stages are revision A's scripts run in
+``build/pbex_revf`` with ``flow/settings_revd.tcl`` and then
+``flow/settings_revf.tcl`` read after ``flow/settings.tcl``. The functional
+constraints take the periods from ``CORE_PERIOD`` and ``AXI_PERIOD``, which
+the Makefile passes from the copy's design description and the sign-off
+configuration gives as mode variables. Revisions A to E are built exactly as
+before.
+
+10.1 Clocks and budgets
+-----------------------
+
+The core clock is 7.4404 ns (134.4 MHz, twelve clocks a sample) and the AXI
+clock 14.8808 ns, synchronous at 2:1. Every other figure keeps its value in
+nanoseconds or cycles. The port budgets then leave less time inside the block.
+
+.. table:: Budgets at 7.4404 ns, slow corner
+
+   ==================================  ==============================================
+   Path                                Time inside the block
+   ==================================  ==============================================
+   ``eq_`` inputs to ``eq_ready``      7.4404 - 3.2 - 3.2 - 0.25 = 0.790 ns
+   AXI valid to AXI ready              14.8808 - 7.3 - 7.3 - 0.25 = 0.031 ns
+   Column SRAM read                    about 6.8 ns from clock to ``A_DOUT`` with
+                                       derate, 0.32 ns of setup, so a lead of about
+                                       0.3 ns on the capture register is needed
+   LLR outputs                         7.4404 - 4.1 - 0.25 = 3.09 ns from the
+                                       mean clock arrival
+   ==================================  ==============================================
+
+Revision D's layout was timed at these periods before any change (run record
+"Run 20261222-revf-on-revd: revision D's layout at revision F's clocks"). It
+failed in five classes, each of which F's RTL or clock tree answers below.
+
+Counts that stand for a time scale with the clock. Every constant of the RTL
+and every count of the specification was examined. The FCH and DL-MAP
+deadline (``MAP_DEADLINE``) is two symbol times of 1,152 samples and becomes
+27,648 cycles, which the 15-bit timer holds. The DL-MAP allowance follows it.
+The others count work, bins, bytes or edges and stay: the map check's
+``W = R (N + 7)`` and its 2,059 cycles, the drain of 720 cycles, the 24 and 48
+steps a slot, the latency bound of 8 cycles and the 7 implemented, the slot's
+last beat 12 edges after its last step, the abort edges, the three stages of
+the permutation and demapper, the skid depth of four beats, the sequencer's
+settling and row hand-over, the timer's compare offset, the two-flop
+synchronizers and the reset edges, the parser's byte positions and the
+tables. The bench's watchdog of 40,000 cycles stays above 27,648.
+
+10.2 Logic
+----------
+
+``eq_ready`` keeps revision E's function, transfer for transfer. Three
+registers in the column writer hold E's terms for the current cycle
+(``ready_frame_q``, ``ready_symbol_q`` and ``ready_idle_q``), loaded from the
+next state of the writer and of the sequencer's frame state, which the
+sequencer exports as ``frame_idle_next``. The port is then an AND-OR gate of
+the two flags and the registers, selected with ``ready_idle_q`` by
+``eq_valid``. No single cell of the library forms this function, so synthesis
+gives an ``sg13g2_a221oi_1`` and an ``sg13g2_mux2``. Assertions compare each
+register with E's expression in every cycle.
+
+Each AXI ready is a register that rises for one cycle after the edge at which
+its valids were seen, so a transfer is taken one edge later than in revisions
+A to E. The write ready waits for both valids and for the previous response to
+be taken, and the read ready likewise. The registers are released by the AXI
+reset synchronizer, so a transfer offered from the release is still taken at
+the fourth edge, and a write and a read offered together are taken together.
+
+The demapper decides in stage 1 which side of the outer 64-QAM metric applies
+(magnitude at most 632), and stage 3 computes that metric with one
+subtraction instead of three and a compare. The 12 x 17 multiply stays in
+stage 2, so the latency stays 7 cycles. An exhaustive comparison with E's
+demapper matched on all 16,777,216 inputs. A variant that multiplied by the
+CSI in stage 1 and by the gain in stage 2 was also exact, but cost about
+19,600 um2 and placed worse. The 16 side bits (``component_rising`` and
+``product_rising``) are data registers without reset, written before every
+read like the stage data of section 8.4, which brings the bits without reset
+to 2,468.
+
+Three smaller changes shorten paths that F's first placements showed. The
+beat decode reads only the one ready register that decides each kind of beat.
+The symbol counter's increment carries a keep attribute, since without it
+synthesis folded the beat's select into the carry chain, a path of -1.0 ns at
+placement. A frame cut no longer enters the sequencer's stop condition, as a
+cut comes only while nothing can be taken, which an assertion checks. The
+latency from gather address to beat is checked in every bench run by
+``a_gather_latency`` (edges 0 to 6) and ``a_beat_latency`` (edges 6 to 7).
+
+10.3 Floorplan and pins
+-----------------------
+
+F keeps D's die, macro array, fences, reset tree, spares and hold repair in
+both modes. Every signal pin is placed from ``revf/revd_pins.txt``, revision
+D's released pin table, since the pin placer's result follows the netlist and
+put F's ``llr_`` pins up to 49.6 um from D's. ``make revf-pins`` compares F's
+final layout with D's pin for pin, and ``revf/moved_pins.txt`` lists no moved
+pin.
+
+One lanes region for the lane select, both demappers and the packer was tried
+against D's unfenced placement (run record "Run 20261222-revf-layout:
+revision F's floorplan, clock tree and closure", section 2). D's die cannot
+give it the planned 45% fill, and at 58 to 60% it shortened the lane nets by
+about 60% and cleared the first global route's overflow, but left worse setup
+after placement in both draws, so D's placement stays.
+
+10.4 Clock tree
+---------------
+
+The column macros are clocked ahead of their capture registers by
+``flow/revf_clock_lead.tcl``, which runs once the tree is built. Each column
+macro gets a buffer of its own, driven from one ancestor net of its leaf and
+standing beside that net's driver, so that the tree above sees one more input
+pin and the buffer drives the wire to the macro. The ancestors are tried from
+the leaf's parent up, each with a 4, 8 and 16 drive buffer, and the first
+choice whose read paths keep the target below is kept, or else the best one. A
+choice is passed over where the macro's inputs would fall under their reserve
+or the pin would arrive earlier than the latest register less the skew bound.
+A macro that no ancestor can lead stays on its leaf. The report
+``4_cts.lead.rpt`` gives each macro's arrival before and after, its lead on
+its capture registers and on all registers, and its slack.
+
+.. table:: Settings of the lead
+
+   =====================  ========  ===================================================
+   Setting                Value     Reason
+   =====================  ========  ===================================================
+   Read target            0.30 ns   slack of the read paths at the tree's estimate
+   Input reserve          0.50 ns   the inputs keep 1.3 ns (enables) and more in D
+   Skew bound             0.45 ns   routing moved the latest register 0.1 ns later than
+                                    the tree's estimate; 0.55 ns gave 0.621 ns of skew
+   Lead buffers           4, 8, 16  from the slowest, for steps finer than a tree level
+   =====================  ========  ===================================================
+
+The skew over all sinks, macros included, is what the limit of 0.6 ns bounds,
+and the clock-tree check also prints the registers alone.
+
+10.5 Port-to-port path
+----------------------
+
+The repairs keep a hold margin of 0.10 ns. On ``eq_valid`` to ``eq_ready`` it
+made the output cell a delay cell of 0.31 ns at the slow corner, shared by all
+three inputs, where sign-off's hold needs none. ``flow/revf_port_path.tcl``
+runs between setup and hold repair at the tree and holds the gates from the
+input buffers and registers to ``eq_ready`` with their nets, so that setup
+repair has sized them and hold repair leaves them. The path from
+``eq_valid`` then keeps +0.141 ns of hold at the fast corner.
+
+10.6 Targets
+------------
+
+F's own targets stand in ``signoff/pbex_revf.toml`` and the project's scripts.
+
+* Standard-cell area at most 690,000 um2, a locked goal: D's 671,132 um2 and
+  about 3% for repair at a 9% shorter period.
+* Utilization 62% within 1.5 points, D's target, which the area cap keeps
+  (62.7% at 690,000 um2).
+* Reset recovery at least 2 ns at the slow corner, spares at least 0.9% of the
+  placed cells in 24 places, as in D.
+* Insertion delay at most 2.7 ns and skew at most 0.6 ns over all sinks, the
+  column macros' clock pins included.
+* F's pins equal to D's released layout, pin for pin.
