@@ -54,3 +54,10 @@ set level_steps {
 # at the tree, ahead of hold repair.
 set held_port_outputs    {eq_ready}
 set held_port_cells      32
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+# Every signal pin stands where revision D's released layout has it
+set pin_table            revf/revd_pins.txt
