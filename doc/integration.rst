@@ -18,22 +18,48 @@ DL-MAP is sent with tag 65 in map slot order, 4 beats a slot. Data beats carry
 the index of their rectangle among the DIUC 0 to 12 IEs of the DL-MAP, which
 the decoder also parses, so it can pair each beat with its burst.
 
-The decoder must return the FCH within 25,344 cycles (two symbol times) of the
-end of symbol 2, and the DL-MAP within 25,344 cycles of the later of the FCH
-reply and the end of the last DL-MAP symbol. A later reply aborts the frame with
-cause TIMEOUT and is dropped.
+The decoder must return the FCH within two symbol times of the end of symbol
+2, and the DL-MAP within two symbol times of the later of the FCH reply and
+the end of the last DL-MAP symbol. Two symbol times are 25,344 cycles of
+``clk`` in revisions A to E and 27,648 cycles in revision F, 205.7 us at the
+clock of each. A later reply aborts the frame with cause TIMEOUT and is
+dropped.
+
+Revision F's specification (section 9) gives the edges that the deadlines
+count, and revision E meets the same edges with 25,344 cycles. A reply arrives
+4 cycles after the edge that takes its byte with ``map_last``. The FCH
+deadline starts at the edge that takes the last beat of symbol 2. The DL-MAP
+deadline starts at the later of the FCH's arrival and the edge that takes the
+last beat of the second symbol of the last map row. A reply that arrives on
+the last cycle of its deadline is taken.
 
 Revision C checks the whole map once the CRC-32 is good and before the first
 data beat, and the data pass starts that much later. The check builds every
 data row's owner table once, at ``N + 7`` cycles a row for ``N`` rectangles, so
 it takes ``W = R (N + 7)`` cycles for ``R`` rows from row ``Rm`` to the last.
-The decoder must therefore return the DL-MAP's last byte within ``25,344 - W``
-cycles for the ring to keep pace. With 64 rectangles over row ``Rm`` and 28
-FUSC rows (``R`` = 29), ``W`` is 2,059 cycles and the allowance 23,285 cycles. A map that comes later but within
-25,344 cycles is still extracted, and the equalizer may then be stalled while
-the ring is full. The TIMEOUT bound is the same in all revisions. The decoder's HARQ budget may count on at most
-8 cycles from the last gather address of a beat to the beat, without
-backpressure.
+The decoder must therefore return the DL-MAP's last byte within ``T - W``
+cycles of the deadline's start for the ring to keep pace, where ``T`` is the
+deadline. With 64 rectangles over row ``Rm`` and 28 FUSC rows (``R`` = 29),
+``W`` is 2,059 cycles. The allowance for this largest map is given below.
+
+.. table:: DL-MAP allowance for the largest map
+
+   ==============  ================  ==========================
+   Revisions       Deadline ``T``    Allowance ``T - W``
+   ==============  ================  ==========================
+   A, B            25,344 cycles     25,344 cycles, no check
+   C to E          25,344 cycles     23,285 cycles (189.0 us)
+   F               27,648 cycles     25,589 cycles (190.4 us)
+   ==============  ================  ==========================
+
+The check counts work rather than time, so it keeps its 2,059 cycles at
+revision F's clock, and the allowance stays short of the 205.7 us of two
+symbol times. This shortfall comes from revision C and is not closed in
+revision F. A map that comes later but within ``T`` cycles is still
+extracted, and the equalizer may then be stalled while the ring is full. The
+check does not change the TIMEOUT bound. The decoder's HARQ budget may count
+on at most 8 cycles from the last gather address of a beat to the beat,
+without backpressure.
 
 2. Equalizer interface
 ======================
@@ -50,9 +76,9 @@ symbols, so a DL-MAP that arrives late stalls the equalizer and corrupts
 nothing.
 
 The equalizer must raise ``eq_valid`` without waiting for ``eq_ready``. In
-revision E ``eq_ready`` depends on ``eq_valid`` in the same cycle (section 7),
-and a source whose ``eq_valid`` waits on ``eq_ready`` would close a
-combinational loop through the block.
+revisions E and F ``eq_ready`` depends on ``eq_valid`` in the same cycle
+(section 7), and a source whose ``eq_valid`` waits on ``eq_ready`` would close
+a combinational loop through the block.
 
 3. Software
 ===========
@@ -64,14 +90,44 @@ applies to DL-MAPs parsed after it. A CELL write applies from the next frame
 start. An AXI reset clears all registers and aborts the frame in progress, so
 software must write them again and set the enable bit.
 
+Revision F has the same registers and fields, but takes each AXI transfer one
+edge later than revisions A to E, since its readies are registers. A ready is
+high for one cycle after the edge at which its valids were seen high.
+``s_axi_awready`` and ``s_axi_wready`` rise together once ``s_axi_awvalid``
+and ``s_axi_wvalid`` were both high, and ``s_axi_arready`` once
+``s_axi_arvalid`` was high. A ready does not rise while the previous response
+of its channel waits. A transfer whose valids rise after edge ``k`` is
+therefore taken at edge ``k + 2``, and B or R answers in the cycle after the
+take as before. A write and a read offered together are taken at the same
+edge, and the read returns the value before the write. A transfer offered
+from the release of ``s_axi_aresetn`` is still taken at the fourth edge after
+the release. No ready is high while its valid is low, so the bus must raise
+each valid without waiting for its ready, as AXI requires (Ports and
+Registers, section 1.5).
+
 4. Clocks and resets
 ====================
 
 ``clk`` and ``s_axi_aclk`` must come from one source, with the rising edges of
 ``s_axi_aclk`` at the block's pins aligned with every second rising edge of
-``clk``. The block balances its two trees to each other, so the chip must
-deliver both clocks to the pins with the same delay from their source. The
-chip's own tree must balance the block's insertion delay, given below as the
+``clk``. Their frequencies in functional mode are given below.
+
+.. table:: Functional clocks
+
+   ==============  ======================  ======================
+   Clock           Revisions A to E        Revision F
+   ==============  ======================  ======================
+   ``clk``         123.2 MHz, 8.1169 ns    134.4 MHz, 7.4404 ns
+   ``s_axi_aclk``  61.6 MHz, 16.2338 ns    67.2 MHz, 14.8808 ns
+   ==============  ======================  ======================
+
+The port budgets of the specification keep their values in nanoseconds in
+revision F. The chip's share of each port path is therefore the same as for
+revision D, and the shorter period is taken from the block's share.
+
+The block balances its two trees to each other, so the chip must deliver
+both clocks to the pins with the same delay from their source. The chip's own
+tree must balance the block's insertion delay, given below as the
 mean arrival at the block's registers, against the equalizer and the decoder.
 
 .. table:: Clock trees of each revision, slow / typical / fast (run 20261220-regions)
@@ -90,6 +146,16 @@ as early as 1.813 ns at the slow corner, about 0.1 ns before the earliest
 register, and with them the core tree's skew is 0.50 ns, within the 0.6 ns
 limit.
 
+Revision F clocks each column macro 0.2 to 0.4 ns ahead of its capture
+registers, because at 7.4404 ns the macros' access time leaves the read paths
+no room otherwise. Revision F's core tree then has 0.508 ns of skew over all
+sinks, macros included, at the slow corner and 0.257 ns at the fast corner,
+against 0.289 and 0.167 ns over the registers alone. Its insertion delay is
+2.077 and 0.892 ns (sign-off timing of revision F's layout at commit
+e9d9ca6). A chip that balances its clocks to revision F's Liberty views must
+take the latency that those views give, since the registers' mean does not
+describe the macros.
+
 Each reset may be asserted at any time and is released inside the block
 through two flops of its own clock, so the reset pins need no timing of their
 own. A core reset (``rst_n``) ends any frame, clears the column ring, the
@@ -107,7 +173,8 @@ in full.
 ---------
 
 The block is delivered as the files below, made for each revision by
-``make views``, ``make revb-views``, ``make revc-views``, ``make revd-views`` and ``make reve-views``. The timing and IR figures of each
+``make views``, ``make revb-views``, ``make revc-views``, ``make revd-views``,
+``make reve-views`` and ``make revf-views``. The timing and IR figures of each
 revision are in ``timing-summary.txt`` and ``ir-summary.txt`` of its run folder.
 
 .. table:: Hand-off views
@@ -146,11 +213,14 @@ it must be read with the netlist ``pbex.v``.
 --------------------
 
 The die is 2,447.04 by 1,538.46 um, the same for revisions A to C, and
-revision D's smaller die is given in section 7. Its 364 signal
-pins stand on three edges, on Metal2 along the north edge and on Metal3 along
-the east and west edges, two tracks apart. ``pbex.pins.txt`` lists them by
+revision D's smaller die, which revisions E and F keep, is given in section 7.
+Its 364 signal pins stand on three edges, on Metal2 along the north edge and
+on Metal3 along the east and west edges, two tracks apart. ``pbex.pins.txt`` lists them by
 edge in order with their positions. Revisions B and C keep revision A's pins
-and order exactly, and revision D keeps their edges and order.
+and order exactly, and revision D keeps their edges and order. Revisions E
+and F keep revision D's pins exactly. Every signal pin of revision F stands
+at revision D's position on the same layer, and ``make revf-pins`` compares
+revision F's layout with revision D's pin by pin.
 
 .. table:: Pin edges
 
@@ -203,13 +273,14 @@ mode both must be held low.
 
 Revision C's added register, ``u_slot_sequencer.map_checked``, stands in
 chain 1 right after ``u_slot_sequencer.plan_state[0]``. Test patterns of
-revisions A and B must be regenerated for revision C.
+revisions A and B must be regenerated for revision C. Revision D has chains
+of its own, which revision E keeps, and so has revision F (section 7).
 
 Memory test is not part of this block. Each SRAM's BIST port is tied inactive,
 its ``A_DLY`` pin is tied high as the macro's datasheet asks, and its byte
 masks are tied to all ones.
 
-7. Revisions A to E
+7. Revisions A to F
 ===================
 
 Revision B is a timing ECO on revision A's routed database. It holds revision
@@ -327,3 +398,63 @@ from ``eq_symbol_start`` (run 20261221-reve2), against revision D's 529 ps.
    ==========================  ====================================================
 
 Software, registers, scan chains and test patterns are revision D's.
+
+Revision F runs revision E's function at 134.4 MHz. It is built again from
+RTL in revision D's die, with revision D's macro array and pin positions, so
+that it takes revision D's slot in the chip, and it shares no netlist, layout
+or view with the other revisions. Every transfer on the ``eq_``, ``map_`` and
+``llr_`` ports is taken in the same cycle as in revision E, and a gather
+address still reaches its beat in 7 cycles. Only the AXI transfers come an
+edge later (section 3). Its limits are revision B's. The chip must take the
+items below into account.
+
+.. table:: What differs in revision F
+
+   ==========================  ====================================================
+   Item                        Revision F
+   ==========================  ====================================================
+   Clocks                      ``clk`` at 134.4 MHz (7.4404 ns), ``s_axi_aclk`` at
+                               67.2 MHz (14.8808 ns), synchronous at 2:1 with
+                               aligned rising edges
+   Die, macros and pins        Revision D's die, macro array and straps. Every
+                               signal pin stands at revision D's position, which
+                               ``make revf-pins`` checks against revision D's
+                               layout
+   FCH and DL-MAP deadline     27,648 cycles, counted on the edges of section 1
+   DL-MAP allowance            25,589 cycles (190.4 us) for the largest map, with
+                               revision C's shortfall carried over
+   AXI transfers               Readies from registers, so each transfer is taken
+                               one edge later. The first transfer after an AXI
+                               reset is still taken at the fourth edge, and a
+                               write and a read offered together are taken
+                               together
+   ``eq_ready``                Revision E's value in every cycle, with the same
+                               arcs from ``eq_valid``, ``eq_frame_start`` and
+                               ``eq_symbol_start``. The ring's terms are
+                               registered, and two cells stand between the flags
+                               and the port
+   Column macros' clocks       0.2 to 0.4 ns ahead of their capture registers,
+                               0.508 ns of skew over all sinks at the slow corner
+                               (section 4)
+   Registers without reset     2,468 bits, 16 more than revision D (the
+                               demapper's side bits). ``llr_data`` after reset
+                               is as in revision D
+   Scan                        Revision F's own chains
+   Power                       About 42.3 mW at the workload, against revision
+                               D's 38.4 mW
+   ==========================  ====================================================
+
+The power comes from revision F's sign-off run at commit 27d2282, at the
+typical corner. Run 20261222-revf will replace it with the figure of the
+layout that ships.
+
+Revision F keeps revision E's arc from ``eq_valid`` to ``eq_ready``, so it can
+replace revision D only where the chip's timing finds no path from
+``eq_ready`` back to ``eq_valid``, as for revision E. The chip's timing of the
+``eq_`` ports must be run with revision F's views. With the specification's
+budgets of 3.2 ns each way, the ports' paths keep 113 ps at the slow corner
+from ``eq_frame_start``, 165 ps from ``eq_symbol_start`` and 132 ps from
+``eq_valid`` (sign-off extraction of revision F's layout at commit e9d9ca6).
+
+Software and registers follow revision E, with the AXI take edges of
+section 3. Scan patterns must be generated for revision F's own chains.
