@@ -219,7 +219,16 @@ first four are below; the last is the form kept (implementation notes, section
                                                                   (sign-off)
    5    as 4 with a skew bound of 0.45 ns                         +0.121      0.508 ns (sign-off)
                                                                   (sign-off)
+   5    as 4 with a skew bound of 0.45 ns, D's pins               +0.204      0.519 ns (sign-off)
+                                                                  (sign-off)
    ===  ========================================================  ==========  ===================
+
+The runs of forms 4 and 5 at commits 27d2282 and e9d9ca6 placed F's pins with
+the pin placer, since an edit of F's settings at commit 27d2282 had displaced
+the line that names D's pin table, and F's pins then stood up to 49.6 um from
+D's. A review of the documents against the layout found it, and commit
+c327705 restored the line. The last row is form 5 on D's pins, which the
+record run builds.
 
 Form 1 chose among whole tree levels of about 0.2 ns, and the later repair
 moved the clocks again, so two macros of column 1 kept only +0.010 ns at the
@@ -247,7 +256,7 @@ project's clock-tree check failed::
 The latest register had moved 0.1 ns later after routing than the tree's
 estimate. Form 5 bounds the lead at 0.45 ns under the latest register, which
 gives up about 0.06 ns of read slack for 0.11 ns of skew. Its lead report
-(``lead.txt`` beside this record) gives leads of 0.21 to 0.39 ns on the
+(``lead.txt`` beside this record) gives leads of 0.19 to 0.45 ns on the
 capture registers.
 
 4. The port-to-port path
@@ -267,14 +276,15 @@ Holding the output buffer alone moved the delay cell ahead of it
 (``hold16214``, -0.119 ns). Holding the gates from the input buffers and
 registers, after setup repair and before hold repair, left no delay cell on
 the path: +0.138 ns on the flow's extraction and +0.113 ns at sign-off's, with
-+0.141 ns of hold from ``eq_valid`` at the fast corner.
++0.141 ns of hold from ``eq_valid`` at the fast corner. On D's pins (commit
+c327705) the path keeps +0.132 ns at sign-off's extraction.
 
 5. Closure by class
 ===================
 
-The final layout (commit e9d9ca6) was timed with sign-off's parasitics of a
-``signoff run --only parasitics,slack,clocks,electrical``, which passed every
-item with setup +0.069 ns and hold +0.057 ns. The table gives the classes of
+The final layout (commit c327705, with D's pins) was timed with sign-off's
+parasitics of a ``signoff run --only parasitics,slack,clocks,electrical``,
+which passed every item with setup +0.132 ns and hold +0.054 ns. The table gives the classes of
 revision D's layout at F's clocks beside F's (``classes-slow.txt``).
 
 .. table:: Worst setup by class at 7.4404 ns, slow corner, sign-off's extraction
@@ -282,23 +292,24 @@ revision D's layout at F's clocks beside F's (``classes-slow.txt``).
    ================================  ==============  ===========
    Class                             D's layout      F's layout
    ================================  ==============  ===========
-   Column SRAM read into capture     -0.151          +0.121
-   Burst table read                  +0.626          +0.777
-   SRAM inputs, enables              +1.325          +1.379
-   ``eq_`` inputs to ``eq_ready``    -0.147          +0.113
+   Column SRAM read into capture     -0.151          +0.204
+   Burst table read                  +0.626          +0.535
+   SRAM inputs, enables              +1.325          +1.211
+   ``eq_`` inputs to ``eq_ready``    -0.147          +0.132
    AXI valids to readies             -0.856          registered
-   Demappers                         -0.267          +0.221
-   Sequencer, register to register   +0.716          +0.069
-   LLR stream ports                  +0.383          +0.597
-   Reset recovery                    +4.250          +4.151
-   Whole design                      -0.856          +0.069
+   Demappers                         -0.267          +0.306
+   Sequencer, register to register   +0.716          +0.629
+   LLR stream ports                  +0.383          +0.487
+   Reset recovery                    +4.250          +4.218
+   Whole design                      -0.856          +0.132
    ================================  ==============  ===========
 
-The sequencer keeps the least. On the first run of F's RTL the same class
-kept +0.503 ns, so its margin moves with the placement draw rather than with
-a fixed path. The clock tree has 0.508 ns of skew over all sinks
-at the slow corner and 0.257 ns at the fast one, and 0.289 and 0.167 ns over
-the registers alone.
+The ``eq_`` path to ``eq_ready`` keeps the least. The sequencer's class
+moved from +0.503 ns on the first run of F's RTL to +0.069 ns on the layout of
+commit e9d9ca6 and +0.629 ns on this one, so its margin follows the
+placement draw rather than one path. The clock tree has 0.519 ns of skew over
+all sinks at the slow corner and 0.254 ns at the fast one, and 0.276 and
+0.182 ns over the registers alone.
 
 6. Not checked
 ==============
