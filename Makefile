@@ -674,8 +674,8 @@ REVF_MAKE   = $(MAKE) --no-print-directory BUILD=$(BUILD_F) DESIGN=$(DESIGN_F) L
               SIGNOFF_CFG=signoff/pbex_revf.toml SIGNOFF_RUN=pbex_revf EARLY_OUT=early_revf $(PERIODS_F)
 
 # revf-TARGET makes revision A's TARGET for revision F
-REVF_TARGETS := synth floorplan place_global place cts route final units-picture views views-readback \
-                views-figures equivalence check-placed check-floorplan early
+REVF_TARGETS := synth floorplan place_global place cts route final units-picture views equivalence \
+                check-placed check-floorplan early
 
 .PHONY: revf-source revf revf-sim signoff-revf ci-signoff-revf revf-xprop revf-pins $(addprefix revf-,$(REVF_TARGETS))
 
@@ -708,6 +708,21 @@ revf-on-revd: $(DESIGN_F)
 	      $(LAYOUT_RUN) scripts/revf_on_revd.tcl || exit 1; \
 	  done; \
 	done
+
+# F's views must carry E's arcs into eq_ready, and are timed beside flat
+# timing with the parasitics of F's sign-off run
+VIEWS_F         := $(BUILD_F)/views
+SIGNOFF_RUN_F   ?= pbex_revf
+
+.PHONY: revf-views-readback revf-views-figures
+
+revf-views-readback: revf-views
+	python3 scripts/readback.py $(VIEWS_F) $(BUILD_F)/final/pbex.def $(BUILD_F)/readback $(READBACK_OPTIONS) \
+	  --arcs eq_valid:eq_ready eq_frame_start:eq_ready eq_symbol_start:eq_ready
+
+revf-views-figures: revf-views-readback
+	python3 scripts/view_figures.py $(VIEWS_F) $(BUILD_F)/final/pbex.def $(SIGNOFF_OUT)/$(SIGNOFF_RUN_F) \
+	  $(BUILD_F)/readback $(BUILD_F)/readback/view-figures.txt $(FIGURES_OPTIONS)
 
 # F's pins against revision D's, whose slot F takes
 # D is not built from here, since F's periods stand in this make's variables
