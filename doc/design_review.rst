@@ -270,16 +270,16 @@ in a run record or in this table.
      - Detailed routing ends with no violation. The trials and the fences' cost are in section 3 of the run record "Run 20261221-revd: revision D and the four-level build". Its section 10 (Demappers by region) finds 97,183 um2 of the unfenced demappers in the channels and 79,699 um2 east of the lane select, whose 158 mm of lane data and LLR nets cross the channel mouths twice. Revision E, a metal-only ECO, keeps this placement, and so does revision F. In F's lanes region trial the channels emptied, 64 to 73 read capture registers stood more than 100 um from their macros (18 to 22 in D's floorplan), and the gates of ``eq_ready`` moved 490 to 730 um from the west edge (run record "Run 20261222-revf-layout: revision F's floorplan, clock tree and closure", section 2)
    * - W-15
      - In revision F one control mutant survives: ``s_axi_arvalid`` held at 1 in the read take term of the AXI registers (``read_ready && s_axi_arvalid``). The read ready rises only after ``s_axi_arvalid`` was seen high, and the AXI rule keeps a valid high until its transfer, so only a source that breaks the rule could show the mutant
-     - Sign-off's mutant check passes with this survivor (sign-off run at commit 27d2282). A test would need a source that breaks the AXI rule
+     - Sign-off's mutant check passes with this survivor (run 20261222-revf). A test would need a source that breaks the AXI rule. The same run also left a mutant of the demapper's new compare against 632 on lane 1 (bit 4 of a magnitude held at 1); the thresholds case of the modulation run, which sweeps component magnitudes across every decision point at five scales, catches it, and F's mutants rose from 27 to 28 of 30 (commit 2a047c3). The other survivors are revision D's owner-table reset and the planner's FCH step of revisions C to E
    * - W-16
-     - Revision F's core tree has 0.508 ns of skew over all sinks at the slow corner against the 0.6 ns limit, where the registers alone have 0.289 ns. The column macros' lead spends the difference, and a lead bounded at 0.55 ns under the latest register gave 0.621 ns at sign-off, since routing moved that register 0.1 ns later than the tree's estimate
-     - The lead is bounded at 0.45 ns under the latest register, which costs about 0.06 ns of read slack (column reads +0.121 ns). The clock-tree check prints the skew over all sinks and over the registers alone, and fails above 0.6 ns, which leaves 0.092 ns for a change that moves the latest register
+     - Revision F's core tree has 0.519 ns of skew over all sinks at the slow corner against the 0.6 ns limit, where the registers alone have 0.276 ns. The column macros' lead spends the difference, and a lead bounded at 0.55 ns under the latest register gave 0.621 ns at sign-off, since routing moved that register 0.1 ns later than the tree's estimate
+     - The lead is bounded at 0.45 ns under the latest register, which costs about 0.06 ns of read slack (column reads +0.204 ns). The clock-tree check prints the skew over all sinks and over the registers alone, and fails above 0.6 ns, which leaves 0.081 ns for a change that moves the latest register
    * - W-17
-     - Revision F's port-to-port path from the ``eq_`` flags to ``eq_ready`` keeps +0.113 ns of its 0.790 ns at sign-off extraction (from ``eq_frame_start``; +0.165 ns from ``eq_symbol_start``, +0.132 ns from ``eq_valid``). One delay cell from hold repair on it, about 0.3 ns at the slow corner, makes it fail
+     - Revision F's port-to-port path from the ``eq_`` flags to ``eq_ready`` keeps +0.132 ns of its 0.790 ns at sign-off extraction (from ``eq_frame_start``; +0.139 ns from ``eq_symbol_start`` and from ``eq_valid``). One delay cell from hold repair on it, about 0.3 ns at the slow corner, makes it fail
      - The flow holds the gates from the input buffers and registers to ``eq_ready`` after setup repair, so hold repair leaves the path alone, and hold from ``eq_valid`` keeps +0.141 ns at the fast corner. Section 4 of the run record "Run 20261222-revf-layout: revision F's floorplan, clock tree and closure" gives the failing forms
    * - W-18
-     - Revision F's sequencer, register to register, keeps +0.069 ns at sign-off extraction, the worst setup slack of the layout. The same class kept +0.503 ns on the first layout of F's RTL, so its margin follows the placement draw rather than one path
-     - Met at sign-off. Each layout of F is judged by sign-off's setup slack, and section 5 of the same run record gives the class figures
+     - Revision F's sequencer, register to register, kept +0.069 ns at sign-off extraction on the layout of commit e9d9ca6 and +0.629 ns on run 20261222-revf's, with +0.503 ns on the first layout of F's RTL, so its margin follows the placement draw rather than one path
+     - Met at sign-off. Each layout of F is judged by sign-off's setup slack, and section 5 of the run record "Run 20261222-revf-layout: revision F's floorplan, clock tree and closure" gives the class figures
 
 6. Review of revision C
 =======================
@@ -440,9 +440,8 @@ requirements and the released project, once for faults in ordinary operation
 and once for faults at limits, errors, mode changes and budgets. Both readings
 took in the locked testbench, the RTL, revision D's run record and the kit's
 slow-corner Liberty. The plan was then changed as below. The timing status is
-that of revision F's layout at commit e9d9ca6 with sign-off's parasitics,
-slack, clock and electrical checks, and the rest is that of the sign-off run
-at commit 27d2282. Run 20261222-revf will renew both.
+that of run 20261222-revf, which rebuilt all six revisions from a clean
+checkout of commit c327705.
 
 .. list-table:: Review of revision F
    :header-rows: 1
@@ -459,25 +458,25 @@ at commit 27d2282. Run 20261222-revf will renew both.
      - A registered ``eq_ready`` behind a skid buffer takes a beat that the released interface refuses. In the locked workload run frame 1's frame-start beat is offered while frame 0 drains its last row. D holds it with ``eq_ready`` low, but a ready registered high at the edge before lets the skid buffer take it and then falls inside the symbol ("eq_ready low within a symbol"). The resets run then sees symbol 5 taken into column 0 before the DL-MAP returns, and E's idle-ready case sees ``eq_ready`` low between beats
      - No skid buffer. Three registers in the column writer hold E's terms for the current cycle, loaded from the next state of the writer and of the frame state, and an AND-OR gate and a multiplexer on ``eq_valid`` form the port within the 0.790 ns budget. The flow holds that path's gates after setup repair
      - The locked bench unchanged on F, E's idle-ready case, assertions on each register against E's expression, the four-state reset run on F's RTL and routed netlist, and sign-off's slack from every ``eq_`` input to ``eq_ready``
-     - Passed: +0.113 ns at sign-off extraction (W-17); the idle-ready case passes over 9,430 idle cycles
+     - Passed: +0.132 ns at sign-off extraction (W-17); the idle-ready case passes over 9,430 idle cycles
    * - RF-2
      - Serious
      - The locked model sends a slot's last beat 12 edges after its last gather step (specification section 10.2). With an eighth pipeline cycle in the demapper, the resets sweep point that puts an AXI reset 37 edges before the frame's final beat sees F start the last slot an edge earlier, deliver it and count the frame, where the model expects an AXI abort without that slot. The FUSC-tail point and C's FCH-row cases fail the same way
      - Latency stays 7 cycles. Stage 1 decides which side of the outer 64-QAM metric applies (magnitude at most 632), stage 3 computes it with one subtraction, and the 12 x 17 multiply stays in stage 2
      - ``a_gather_latency`` with ``a_beat_latency`` in every bench run (seen to fire when set to 5), the locked bench unchanged on F, an exhaustive comparison with E's demapper, and sign-off's setup slack on the demappers
-     - Passed: 7 cycles, all 16,777,216 inputs match, demappers +0.221 ns
+     - Passed: 7 cycles, all 16,777,216 inputs match, demappers +0.306 ns
    * - RF-3
      - Serious
      - The kit's slow-corner Liberty gives the column SRAMs 6.42 to 6.73 ns from clock to ``A_DOUT``, about 6.8 ns with derate, and the capture register's setup 0.25 to 0.35 ns, so at 7.4404 ns little is left for wire and skew. D's routed layout at F's clocks fails 120 read endpoints of column 1 by up to 0.151 ns, with the macro clocked 0.197 ns after its capture register (run 20261222-revf-on-revd), and no RTL change shortens the path
      - The column macros are clocked ahead of their capture registers, each through a lead buffer of its own on an ancestor net of its leaf, chosen by read slack with a reserve on the macro's inputs and a bound under the latest register. Skew is taken over all sinks, macros included, within 0.6 ns
      - The lead report of F's clock tree, sign-off's setup slack on the ``A_DOUT`` paths, and the clock-tree check's skew over all sinks
-     - Passed: column reads +0.121 ns at sign-off extraction, leads 0.2 to 0.4 ns, skew 0.508 ns over all sinks (W-16). Three forms came first: a fixed lead with the buffer at the macro's pin (+0.010 ns at the tree), a lead by slack with the buffer at the pin (-0.117 ns after routing), and the buffer at the ancestor's driver (+0.168 ns after routing), which is kept with a skew bound of 0.45 ns
+     - Passed: column reads +0.204 ns at sign-off extraction, leads 0.19 to 0.45 ns, skew 0.519 ns over all sinks (W-16). Three forms came first: a fixed lead with the buffer at the macro's pin (+0.010 ns at the tree), a lead by slack with the buffer at the pin (-0.117 ns after routing), and the buffer at the ancestor's driver (+0.168 ns after routing), which is kept with a skew bound of 0.45 ns
    * - RF-4
      - Serious
      - AXI readies registered in the same way as D's fail the locked bench. A ready that is high while idle takes a lone write address ("taken with only its address offered"). A write ready that waits a cycle while ``s_axi_arready`` stays D's splits a write and a read offered together ("taken apart"). A read ready delayed from the AXI reset's release takes the first read on the fifth edge, where the bench wants the fourth
      - Each ready rises for one cycle after the edge at which its valids were seen, read like write, from registers released by the AXI reset synchronizer one edge ahead, so that the first read stays on the fourth edge. ``s_axi_bvalid``, ``s_axi_rvalid`` and ``s_axi_rdata`` keep their timing relative to the take, and the interface notes state the extra cycle
      - The locked bench unchanged on F, F's AXI take case in the resets run (seen to fail on E's RTL with "read taken at edge 2, expected at edge 3"), sign-off's slack on the ``s_axi_`` ports, and the mutants
-     - Passed; one mutant survives (W-15)
+     - Passed; one control mutant survives (W-15)
    * - RF-5
      - Serious
      - Lane 0 reads column (start - 1) mod 4 and lane 1 the next, so both lanes read from either channel, and a lane fenced at one channel's mouth draws its data 400 to 700 um from the other. Revision D's run record finds D's east region 68% full with the demappers, about 165 um short of width
@@ -489,10 +488,10 @@ at commit 27d2282. Run 20261222-revf will renew both.
      - The plan capped F's standard-cell area at 700,000 um2, A's size, above D's own 680,000 um2 goal, without a derivation
      - 690,000 um2: D's 671,132 um2 and about 3% for repair at the shorter period, as F adds only a few registers. D's goal stays D's
      - Sign-off's goal on standard-cell area
-     - Passed, 670,710 um2
+     - Passed, 671,121 um2
    * - RF-7
      - Minor
      - The plan took the launch clock's insertion delay off the output paths, leaving about 1.2 ns on the LLR stream, where sign-off counts port budgets from the registers' mean clock arrival and gives an output its whole 3.09 ns less its register's offset from the mean
      - Text corrected; the port registers stand beside their pins
      - Sign-off's port budget and port-register checks
-     - Passed: LLR ports +0.597 ns, map ports +0.938 ns
+     - Passed: LLR ports +0.487 ns, map ports +0.722 ns

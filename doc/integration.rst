@@ -146,13 +146,12 @@ as early as 1.813 ns at the slow corner, about 0.1 ns before the earliest
 register, and with them the core tree's skew is 0.50 ns, within the 0.6 ns
 limit.
 
-Revision F clocks each column macro 0.2 to 0.4 ns ahead of its capture
+Revision F clocks each column macro 0.19 to 0.45 ns ahead of its capture
 registers, because at 7.4404 ns the macros' access time leaves the read paths
-no room otherwise. Revision F's core tree then has 0.508 ns of skew over all
-sinks, macros included, at the slow corner and 0.257 ns at the fast corner,
-against 0.289 and 0.167 ns over the registers alone. Its insertion delay is
-2.077 and 0.892 ns (sign-off timing of revision F's layout at commit
-e9d9ca6). A chip that balances its clocks to revision F's Liberty views must
+no room otherwise. Revision F's core tree then has 0.519 ns of skew over all
+sinks, macros included, at the slow corner and 0.254 ns at the fast corner,
+against 0.276 and 0.182 ns over the registers alone. Its insertion delay is
+2.200 and 0.985 ns (run 20261222-revf). A chip that balances its clocks to revision F's Liberty views must
 take the latency that those views give, since the registers' mean does not
 describe the macros.
 
@@ -433,28 +432,30 @@ items below into account.
                                ``eq_symbol_start``. The ring's terms are
                                registered, and two cells stand between the flags
                                and the port
-   Column macros' clocks       0.2 to 0.4 ns ahead of their capture registers,
-                               0.508 ns of skew over all sinks at the slow corner
+   Column macros' clocks       0.19 to 0.45 ns ahead of their capture registers,
+                               0.519 ns of skew over all sinks at the slow corner
                                (section 4)
    Registers without reset     2,468 bits, 16 more than revision D (the
                                demapper's side bits). ``llr_data`` after reset
                                is as in revision D
    Scan                        Revision F's own chains
-   Power                       About 42.3 mW at the workload, against revision
-                               D's 38.4 mW
+   Power                       42.0 mW at the workload, against revision D's
+                               38.4 mW
    ==========================  ====================================================
 
-The power comes from revision F's sign-off run at commit 27d2282, at the
-typical corner. Run 20261222-revf will replace it with the figure of the
-layout that ships.
+The power is sign-off's figure at the typical corner over the workload run
+of run 20261222-revf. Of revision F's 41.99 mW the macros take 19.32 mW,
+the sequential cells 10.65 mW, the clock network 5.35 mW and the
+combinational cells 6.67 mW; the 9% shorter period accounts for most of the
+difference from revision D.
 
 Revision F keeps revision E's arc from ``eq_valid`` to ``eq_ready``, so it can
 replace revision D only where the chip's timing finds no path from
 ``eq_ready`` back to ``eq_valid``, as for revision E. The chip's timing of the
 ``eq_`` ports must be run with revision F's views. With the specification's
-budgets of 3.2 ns each way, the ports' paths keep 113 ps at the slow corner
-from ``eq_frame_start``, 165 ps from ``eq_symbol_start`` and 132 ps from
-``eq_valid`` (sign-off extraction of revision F's layout at commit e9d9ca6).
+budgets of 3.2 ns each way, the ports' paths keep 132 ps at the slow corner
+from ``eq_frame_start``, 139 ps from ``eq_symbol_start`` and 139 ps from
+``eq_valid`` (sign-off extraction of run 20261222-revf's layout).
 
 Software and registers follow revision E, with the AXI take edges of
 section 3. Scan patterns must be generated for revision F's own chains.

@@ -1,6 +1,6 @@
-=======================================================================
+========================================================================
 Run 20261222-revf-layout: revision F's floorplan, clock tree and closure
-=======================================================================
+========================================================================
 
 Revision F was first laid out on revision E's RTL at F's periods, while F's
 RTL was written, and then on F's RTL. Each run below is one ``make

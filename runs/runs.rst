@@ -84,6 +84,40 @@ output inverters in the work tree and ran the whole sign-off of
 ``pbex_reve`` on it. Run 20261221-reve2 rebuilt all five levels from a clean
 checkout with that form and recorded ``runs/signoff.csv`` again.
 
+The runs of revision F time revision D's layout at F's clocks, then lay out
+F from RTL in D's die. The layout runs ran in the work tree, each a ``make
+revf-final`` of about three minutes, and are described in their record by
+stage.
+
+.. table:: Runs of revision F
+
+   =========================  ========  ===========  =========  =========  ========  ==========  =======  ===========  =====================================
+   Run                        Commit    Stage        WNS (ns)   TNS (ns)   Hold      Overflow    DRC      Area (um2)   Record
+   =========================  ========  ===========  =========  =========  ========  ==========  =======  ===========  =====================================
+   20261222-revf-on-revd      0edea77   D timed      -0.856     see rec.   +0.099    n/a         n/a      671,132      ``20261222-revf-on-revd.rst``
+   20261222-revf-e-rtl        none      final        -0.996     -2.62      +0.081    5 (grt)     n/a      n/a          ``20261222-revf-layout.rst``, section 1
+   20261222-revf-lanes        none      grt          see rec.   see rec.   n/a       0 to 13     n/a      653,779      ``20261222-revf-layout.rst``, section 2
+   20261222-revf-lead         none      final        see rec.   see rec.   see rec.  see rec.    0        see rec.     ``20261222-revf-layout.rst``, section 3
+   20261222-revf-first        27d2282   sign-off     +0.145     0          +0.056    n/a         0        670,710      ``20261222-revf-layout.rst``, section 3
+   20261222-revf-pins         c327705   sign-off     +0.132     0          +0.054    n/a         n/a      671,121      ``20261222-revf-layout.rst``, section 5
+   20261222-revf              c327705   sign-off     +0.132     0          +0.054    n/a         0        671,121      ``20261222-revf.rst``
+   =========================  ========  ===========  =========  =========  ========  ==========  =======  ===========  =====================================
+
+Revision F is judged like revision B at its own periods. Run
+20261222-revf-on-revd timed revision D's released layout at F's clocks and
+built nothing; its hold is D's own. Run 20261222-revf-e-rtl laid out revision
+E's RTL at F's periods in D's floorplan, before F's RTL and clock lead. The
+lanes runs placed one lanes region against D's floorplan in a build folder of
+their own, on a change to the flow that was not kept. The lead runs built the
+five forms of the column macros' clock lead. Run 20261222-revf-first was the
+first whole sign-off of F; it failed only the record check, which had no row
+for the level yet, and the project's clock-tree check failed on 0.621 ns of
+skew. Its layout and the lead runs from commit 27d2282 to e9d9ca6 had the pin
+placer's pins, not D's. Run 20261222-revf-pins timed the layout with D's pins
+by ``signoff run --only parasitics,slack,clocks,electrical``. Run
+20261222-revf rebuilt all six levels from a clean checkout, with revisions A
+to E equal to release 2.1, and recorded ``runs/signoff.csv``.
+
 Run 20261220-handoff wrote, read back and timed the hand-off views of both
 revisions of run 20261220-regions (``20261220-handoff.rst``).
 

@@ -16,89 +16,114 @@ area recovered and spare cells for a later metal-only change. Revision E is
 that change, on revision D's routed database: a spare multiplexer, wired on
 Metal1 to Metal3 between D's two output inverters of `eq_ready`, passes the
 core's reset state while `eq_valid` is low, so that `eq_ready` follows the
-core's reset alone between beats.
+core's reset alone between beats. Revision F is the 134.4 MHz speed grade of
+revision E's function, built again from RTL in revision D's die with D's pin
+positions, with registered AXI readies that take each transfer one edge later.
 
-![Routed layout of revision E, run 20261221-reve2](runs/20261221-reve2/layout.png)
+![Routed layout of revision F, run 20261222-revf](runs/20261222-revf/layout.png)
 
-The picture shows revision E, whose cells and upper layers are revision D's:
-the eight column SRAMs in two macro columns and four rows in the west and
-centre, the burst table in the north-east corner, the sequencer and parser
-above the array, the lane select in a strip east of the array with the packer
-and demappers beside it, and the read buses that run along the two channels.
-`runs/20261221-reve2/change.png` shows E's new wiring (red) and the wiring it
-removed (blue) between the equalizer pins and the spare place north of them.
+The picture shows revision F: the eight column SRAMs in two macro columns and
+four rows in the west and centre, the burst table in the north-east corner,
+the sequencer and parser above the array, the lane select in a strip east of
+the array with the packer and demappers beside it, and the read buses that
+run along the two channels. Revision D's and E's layouts look the same
+(`runs/20261221-reve2/layout.png`).
 
 ## Targets and results
 
-The figures below come from run 20261221-reve2: one `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit ed37df1, which rebuilt
-all five revisions and recorded `runs/signoff.csv` (`runs/20261221-reve2.rst`).
-Revisions A to D came out byte for byte equal to the layouts of release 2.0
-(run 20261221-revd, code of commit 9a3a555), and their figures are those of
-release 2.0. (o) marks the project's own scripts. Placed cells include the
-scan flops, the clock trees, hold and port buffers and the tie cells. Every
-figure meets its target. The commits after ed37df1 change documents and run
-records.
+The figures below come from run 20261222-revf: one `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit c327705, which rebuilt
+all six revisions and recorded `runs/signoff.csv` (`runs/20261222-revf.rst`).
+Revisions A to E came out byte for byte equal to the layouts of release 2.1,
+and their figures are those of release 2.1. (o) marks the project's own
+scripts. Placed cells include the scan flops, the clock trees, hold and port
+buffers and the tie cells. Every figure meets its target. The commits after
+c327705 add a bench case to F's patch (commit 2a047c3), whose bench,
+coverage, mutant and gate-level checks passed again on F, and change
+documents and run records.
 
-| Target | Limit (A; others where they differ) | Revision A | Revision B | Revision C | Revision D | Revision E | Source |
-|---|---|---|---|---|---|---|---|
-| Core clock, setup | 123.2 MHz (8.1169 ns), 250 ps uncertainty | WNS +0.431 ns | WNS +0.431 ns | WNS +0.431 ns | WNS +0.410 ns | WNS +0.037 ns | sign-off slack |
-| AXI clock | 61.6 MHz, synchronous 2:1 | met | met | met | met | met | sign-off slack |
-| Hold | 40 ps; B to E 60 ps uncertainty, both corners | WNS +0.039 ns | WNS +0.019 ns | WNS +0.052 ns | WNS +0.054 ns | WNS +0.054 ns | sign-off slack |
-| Max transition | 1.5 ns; B to E 1.0 ns | met | met, worst 0.785 ns | met, worst 0.785 ns | met | met, worst 0.943 ns | sign-off electrical |
-| Core insertion delay (o) | 2.7 ns | 2.315 ns slow, 1.006 ns fast | 2.315 ns slow, 1.006 ns fast | 2.319 ns slow, 1.008 ns fast | 1.981 ns slow, 0.837 ns fast | 1.981 ns slow, 0.837 ns fast | `make clock-tree` |
-| Core skew (o) | 0.6 ns | 0.502 ns slow, 0.266 ns fast | 0.497 ns slow, 0.268 ns fast | 0.500 ns slow, 0.269 ns fast | 0.472 ns slow, 0.221 ns fast | 0.472 ns slow, 0.221 ns fast | `make clock-tree` |
-| Port delays | eq 3.2, map 4.1, llr 4.1, AXI 7.3 ns | met | met | met | met | met, `eq_symbol_start` to `eq_ready` +0.037 ns | sign-off slack, sdc |
-| Hold-buffer area (o) | under 10% of cell area | 0.84% | 0.85% | 0.85% | 0.82% | 0.82% | `make hold-buffers` |
-| Die | A 1.6:1; D, E at most 3,200,000 um2 at 1.6:1 | 3,764,673 um2 | same | same | 3,175,097 um2 | 3,175,097 um2 | sign-off goal |
-| Utilization (o) | 53%; D, E 62% | 53.00% | 53.04% | 53.13% | 62.09% | 62.09% | `make utilization` |
-| Core aspect (o) | 1.6:1 | 1.601:1 | 1.601:1 | 1.601:1 | 1.600:1 | 1.600:1 | `make utilization` |
-| Standard-cell area | D, E at most 680,000 um2 | 698,199 um2 | 699,965 um2 | 703,216 um2 | 671,132 um2 | 671,132 um2 | sign-off goal |
-| Core reset recovery (o) | D, E at least 2 ns, slow corner | +1.086 ns | not measured | not measured | +4.926 ns | +4.926 ns | `make reset-tree` |
-| Spares (o) | D about 1% of cells, every region; E keeps D's targets on the free ones | none | none | none | 408 cells (1.00%), 24 places | 1 used, 407 free (0.99%), 24 places | `make spares` |
-| Static IR drop | 3% a rail | 0.165% (1.98 mV) | 0.164% | 0.164% | 0.226% (2.71 mV) | 0.226% (2.71 mV) | sign-off ir |
-| ECO edits | B at most 3%; C at most 1.0%; E no cell, at most 7 nets rerouted, Via3 and up unchanged | n/a | 1.15% | 0.87% | n/a | 0 cells, 7 nets, 5 masks (Metal1 to Metal3, Via1, Via2) | sign-off frozen, goal; `make reve-masks` |
-| Throughput | two PUSC columns in 720 cycles | 720 cycles | same RTL | 720 cycles | 720 cycles | 720 cycles | bench `drain_cycles` |
-| Gather latency | 8 cycles | 7 cycles | same RTL | 7 cycles | 7 cycles | 7 cycles | RTL assertion, every bench run |
-| Mutants | 85% caught | 26 of 30 | same bench | 26 of 30 | 28 of 30 | 28 of 30 | sign-off mutants |
-| `eq_ready` known after reset (o) | four-state run, RTL and routed netlist | RTL only | RTL only | RTL only | RTL only | RTL and netlist | `make xprop`, `make xprop-netlist` |
-| Cells | about 31,000 placed | 41,816 placed, 33,110 synthesized | 41,892 placed | 42,259 placed, 33,128 synthesized | 40,995 placed, 32,816 synthesized | 40,995 placed (D's), 32,857 synthesized | sign-off size |
-| DRC, LVS | clean | 0 markers, passed | 0 markers, passed | 0 markers, passed | 0 markers, passed | 0 markers, passed | sign-off drc, lvs |
+| Target | Limit (A; others where they differ) | Revision A | Revision B | Revision C | Revision D | Revision E | Revision F | Source |
+|---|---|---|---|---|---|---|---|---|
+| Core clock, setup | 123.2 MHz (8.1169 ns); F 134.4 MHz (7.4404 ns); 250 ps uncertainty | WNS +0.431 ns | WNS +0.431 ns | WNS +0.431 ns | WNS +0.410 ns | WNS +0.037 ns | WNS +0.132 ns at 134.4 MHz | sign-off slack |
+| AXI clock | 61.6 MHz; F 67.2 MHz; synchronous 2:1 | met | met | met | met | met | met at 67.2 MHz | sign-off slack |
+| Hold | 40 ps; B to F 60 ps uncertainty, both corners | WNS +0.039 ns | WNS +0.019 ns | WNS +0.052 ns | WNS +0.054 ns | WNS +0.054 ns | WNS +0.054 ns | sign-off slack |
+| Max transition | 1.5 ns; B to F 1.0 ns | met | met, worst 0.785 ns | met, worst 0.785 ns | met | met, worst 0.943 ns | met, worst 0.794 ns | sign-off electrical |
+| Core insertion delay (o) | 2.7 ns | 2.315 ns slow, 1.006 ns fast | 2.315 ns slow, 1.006 ns fast | 2.319 ns slow, 1.008 ns fast | 1.981 ns slow, 0.837 ns fast | 1.981 ns slow, 0.837 ns fast | 2.200 ns slow, 0.985 ns fast | `make clock-tree` |
+| Core skew (o) | 0.6 ns | 0.502 ns slow, 0.266 ns fast | 0.497 ns slow, 0.268 ns fast | 0.500 ns slow, 0.269 ns fast | 0.472 ns slow, 0.221 ns fast | 0.472 ns slow, 0.221 ns fast | 0.519 ns slow, 0.254 ns fast, macros included | `make clock-tree` |
+| Port delays | eq 3.2, map 4.1, llr 4.1, AXI 7.3 ns | met | met | met | met | met, `eq_symbol_start` to `eq_ready` +0.037 ns | met, `eq_frame_start` to `eq_ready` +0.132 ns | sign-off slack, sdc |
+| Hold-buffer area (o) | under 10% of cell area | 0.84% | 0.85% | 0.85% | 0.82% | 0.82% | 0.95% | `make hold-buffers` |
+| Die | A 1.6:1; D to F at most 3,200,000 um2 at 1.6:1 | 3,764,673 um2 | same | same | 3,175,097 um2 | 3,175,097 um2 | 3,175,097 um2, D's pins | sign-off goal |
+| Utilization (o) | 53%; D to F 62% | 53.00% | 53.04% | 53.13% | 62.09% | 62.09% | 62.09% | `make utilization` |
+| Core aspect (o) | 1.6:1 | 1.601:1 | 1.601:1 | 1.601:1 | 1.600:1 | 1.600:1 | 1.600:1 | `make utilization` |
+| Standard-cell area | D, E at most 680,000 um2; F 690,000 um2 | 698,199 um2 | 699,965 um2 | 703,216 um2 | 671,132 um2 | 671,132 um2 | 671,121 um2 | sign-off goal |
+| Core reset recovery (o) | D to F at least 2 ns, slow corner | +1.086 ns | not measured | not measured | +4.926 ns | +4.926 ns | +4.218 ns | `make reset-tree` |
+| Spares (o) | D, F about 1% of cells, every region; E keeps D's targets on the free ones | none | none | none | 408 cells (1.00%), 24 places | 1 used, 407 free (0.99%), 24 places | 408 cells (1.00%), 24 places | `make spares` |
+| Static IR drop | 3% a rail | 0.165% (1.98 mV) | 0.164% | 0.164% | 0.226% (2.71 mV) | 0.226% (2.71 mV) | 0.272% (3.26 mV) | sign-off ir |
+| ECO edits | B at most 3%; C at most 1.0%; E no cell, at most 7 nets rerouted, Via3 and up unchanged | n/a | 1.15% | 0.87% | n/a | 0 cells, 7 nets, 5 masks (Metal1 to Metal3, Via1, Via2) | n/a | sign-off frozen, goal; `make reve-masks` |
+| Throughput | two PUSC columns in 720 cycles | 720 cycles | same RTL | 720 cycles | 720 cycles | 720 cycles | 720 cycles | bench `drain_cycles` |
+| Gather latency | 8 cycles | 7 cycles | same RTL | 7 cycles | 7 cycles | 7 cycles | 7 cycles | RTL assertion, every bench run |
+| Mutants | 85% caught | 26 of 30 | same bench | 26 of 30 | 28 of 30 | 28 of 30 | 27 of 30; 28 of 30 from commit 2a047c3 | sign-off mutants |
+| `eq_ready` known after reset (o) | four-state run, RTL and routed netlist | RTL only | RTL only | RTL only | RTL only | RTL and netlist | RTL and netlist | `make xprop`, `make xprop-netlist` |
+| Cells | about 31,000 placed | 41,816 placed, 33,110 synthesized | 41,892 placed | 42,259 placed, 33,128 synthesized | 40,995 placed, 32,816 synthesized | 40,995 placed (D's), 32,857 synthesized | 40,947 placed, 32,784 synthesized | sign-off size |
+| DRC, LVS | clean | 0 markers, passed | 0 markers, passed | 0 markers, passed | 0 markers, passed | 0 markers, passed | 0 markers, passed | sign-off drc, lvs |
+| Power at the workload | reported, typical corner | 39.64 mW | 39.68 mW | 39.71 mW | 38.40 mW | 38.40 mW | 41.99 mW | sign-off power |
+| Pins (o) | F at D's positions | n/a | n/a | n/a | n/a | n/a | 364 of 364 | `make revf-pins` |
 
 Timing and IR summaries, written by `make summaries`, stand in
-`runs/20261221-reve2/` for revision E, in `runs/20261221-revd/` for revision D,
+`runs/20261222-revf/` for revision F, in `runs/20261221-reve2/` for revision E, in `runs/20261221-revd/` for revision D,
 in `runs/20261221-revc/` for revision C and in `runs/20261220-regions/` and
 `runs/20261220-regions-revb/` for revisions A and B, whose layouts are the
 same.
 
 ## Status
 
-Closed: all five revisions pass sign-off and are released as release 2.1
-(commit 6c8ca16). In run 20261221-reve2 the whole run of each ends in SIGNOFF
-PASS (`pbex`: 29 checks passed, `pbex_revb`: 30, `pbex_revc`: 30,
-`pbex_revd`: 29, `pbex_reve`: 30, lock included). The layouts
-of A to D are byte for byte release 2.0's and stay as released. The project's
-own checks (clock tree, utilization, hold buffers, four-state reset run and
-scan shift through all eight chains, core reset recovery, revision B's
-estimate on revision A, and the spares) pass on all five layouts.
+Signed off: in run 20261222-revf the whole sign-off of all six revisions
+ends in SIGNOFF PASS, and the project's own checks (clock tree, utilization,
+hold buffers, four-state reset runs, scan shift through all eight chains,
+core reset recovery, spares, revision B's estimate on revision A, and F's pins
+against D's layout) pass on all six layouts. Revisions A to E are byte for
+byte release 2.1's layouts and stay as released (release 2.1, commit 6c8ca16).
+Release 3.0, which adds revision F, is not made yet: the release sign-off
+from a fresh clone has not been run.
 
-Revision E's sign-off holds D's layout frozen (no cell added, removed,
-resized or moved, every layer from Via3 up unchanged, 7 nets rerouted against
-the derived bound of 7), with bench, mutants, coverage, gate-level simulation,
-equivalence with E's RTL, IR drop, routing, antennas, DRC and LVS passing. Its
-worst setup path, from `eq_symbol_start` to `eq_ready`, keeps 0.037 ns at the
-slow corner, against D's 0.529 ns, and its tightest transition is 0.943 ns of
-the 1.0 ns limit, at the spare multiplexer's input 0. Forms that gated the
-ready multiplexers' selects missed by 0.036 ns or more
-(`runs/20261221-reve.rst`, sections 2 and 3). E closes W-13: its `eq_ready`
-follows the core's reset alone between beats, so the four-state reset run
-passes on E's RTL and on E's routed netlist, where it fails on the routed
-netlists of A to D from checked cycle 33. E's routed netlist is proved equal
-to its resynthesized RTL by the equivalence checker, its hand-off views read
-back 12 of 12 items with the arcs into `eq_ready` present, and its Liberty
-views agree with flat timing within 38 ps.
+Revision F runs revision E's function at 134.4 MHz with every transfer on
+E's cycle but the AXI takes. It keeps D's die, macros, fences and pins, and
+its RTL is D's and E's with F's patch (`revf/revf.patch`): `eq_ready` from
+three registered terms through an AND-OR gate and a multiplexer on
+`eq_valid`, AXI readies from registers, a demapper that decides the outer
+64-QAM side a stage earlier, and deadlines of 27,648 cycles. The column
+macros are clocked 0.19 to 0.45 ns ahead of their capture registers, chosen
+by read slack within a skew bound, and the flow holds the gates of the `eq_`
+path to `eq_ready` from hold repair (implementation notes, section 10). The
+locked testbench passes unchanged at 7.4404 ns with F's two new cases
+(deadlines at 27,648 cycles and the AXI take edges), each seen to fail on
+revision E's RTL. F's hand-off views read back 12 of 12 items with the arcs
+into `eq_ready` present, and its Liberty views agree with flat timing within
+39 ps. Revision D's layout timed at F's clocks, the layout trials and the
+record run are in `runs/20261222-revf-on-revd.rst`,
+`runs/20261222-revf-layout.rst` and `runs/20261222-revf.rst`.
 
-Open, and listed in `doc/design_review.rst` sections 5 to 8:
+Open, and listed in `doc/design_review.rst` sections 5 to 9:
+
+* Revision F's thinnest margins are the port-to-port path from the `eq_`
+  flags to `eq_ready` (+0.132 ns of its 0.790 ns), the skew over all sinks
+  (0.519 ns against 0.6 ns, which the column macros' lead spends) and the
+  column read paths (+0.204 ns). A hold delay cell on the `eq_` path would
+  make it fail, which the flow prevents (W-16, W-17).
+* Revision F keeps D's unfenced demappers. One lanes region for the lane
+  select, demappers and packer shortened the lane nets by about 60% and
+  cleared the first global route's overflow, but lost setup after placement
+  in both draws, and D's die could give it only 58 to 60% fill against the
+  planned 45% (W-11, W-14, RF-5).
+* In revision F two mutants of 30 survive, both the owner table's missing
+  reset, which D and E share, and two of 20 control mutants: the planner's FCH
+  step of C to E and an AXI read take term that only a source breaking the
+  AXI rule could show (W-15). Run 20261222-revf also left a demapper compare
+  on lane 1; commit 2a047c3 adds a bench case that catches it, and the bench,
+  coverage, mutant and gate-level checks of F passed again on it.
+* In the simulator the two random runs of the bench draw the same frames, so
+  `make revf-sim` and the other simulator targets run one random case twice;
+  the sign-off command's bench, in Verilator, draws two different ones.
 
 * Revision E keeps 37 ps of setup slack on the port-to-port path from
   `eq_symbol_start` to `eq_ready`. A chip that times the `eq_` ports must use
@@ -128,23 +153,24 @@ Open, and listed in `doc/design_review.rst` sections 5 to 8:
   of the four surviving mutants); revision D removes it. In revisions C to E
   one of 20 control mutants survives, a test in the planner's FCH step that a
   frame start always makes true, in code that all revisions share.
-* Revisions C to E delay the data pass by up to 2,059 cycles for the largest
+* Revisions C to F delay the data pass by up to 2,059 cycles for the largest
   map, so the decoder's DL-MAP allowance shrinks from 25,344 to 23,285 cycles
-  (integration notes, section 1).
+  in C to E, and from 27,648 to 25,589 cycles (190.4 us) in F (integration
+  notes, section 1).
 * Revision D's shared ties save 6,423 um2 against revision A, less than the
   plan's 9,000 um2, because they also drive the 2,452 reset pins that lost
   their reset.
 * Only `LANES = 2` was built.
-* The simulator's exit code does not follow a failed bench run, so
-  `make revc-sim` and `make revd-sim` can pass a failing run. `make reve-sim`
-  checks each run's pass line; the sign-off command's bench, which the
-  releases rest on, reads its own verdicts.
+* The simulator's exit code does not follow a failed bench run. `make sim`
+  and the `revc-` to `revf-sim` targets therefore judge each run by its exit
+  code, its pass line and the absence of a fail line; each was seen to fail
+  on a copy of its RTL with a wrong boosting gain.
 * Tool item (`signoff/pending`): the early run of `pbex_revc` can read only the
   synthesized netlist, whose scan chains are not stitched yet, and there it
   finds that the four scan-port exceptions match no path, although the sign-off
   command's notes say that such exceptions are not judged on such a netlist.
   Tried again with signoff 1.6d (`make early-revc`) before run 20261221-reve2,
-  with the same result. The early runs of `pbex`, `pbex_revd` and `pbex_reve` on their
+  with the same result. The early runs of `pbex`, `pbex_revd`, `pbex_reve` and `pbex_revf` on their
   layouts read the same constraints with the chains stitched and pass, and the
   whole run of `pbex_revc` passes its exceptions check.
 
@@ -209,8 +235,10 @@ fixed from the first routed database at a die of 2,447.04 x 1,538.46 um
 a die of 2,245.92 x 1,413.72 um and a core of 2,225.76 x 1,391.04 um, and its
 utilization target of 62% are fixed from its first routed database. Revision
 E's changes stand in `eco/reve.patch`, applied after D's, and its layout is
-D's with Metal1 to Metal3, Via1 and Via2 changed. A later RTL change needs a
-reason from a report, a review or a failing test, and is recorded in `runs/`.
+D's with Metal1 to Metal3, Via1 and Via2 changed. Revision F's changes stand
+in `revf/revf.patch`, applied after E's, and it takes D's outline, utilization
+target and pins. A later RTL change needs a reason from a report, a review or
+a failing test, and is recorded in `runs/`.
 
 ## Building and testing
 
@@ -219,13 +247,13 @@ The test command, which CI runs, is
     make ci
 
 It runs the bench, mutants and coverage under the sign-off command, the
-bench of revisions C, D and E on their patched copies, the four-state reset
-run on E's RTL, the flow of revisions A and D through global placement with
-its checks of constraints, macros and supplies, the equivalence proof of each
-placed netlist, the early sign-off of `pbex`, `pbex_revb` and `pbex_revd` on
-their placed designs, of `pbex_revc` on its synthesized netlist and of
-`pbex_reve` on its layout, and the floorplan and scan check of revisions A
-and D. `make signoff` rebuilds all five revisions from a clean checkout to
+bench of revisions C to F on their patched copies, the four-state reset run
+on E's and F's RTL, the flow of revisions A, D and F through global placement
+with its checks of constraints, macros and supplies, the equivalence proof of
+each placed netlist, the early sign-off of `pbex`, `pbex_revb`, `pbex_revd`
+and `pbex_revf` on their placed designs, of `pbex_revc` on its synthesized
+netlist and of `pbex_reve` on its layout, and the floorplan and scan check of
+revisions A, D and F. `make signoff` rebuilds all six revisions from a clean checkout to
 GDS, writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) and
 runs the whole sign-off of each and the project's own checks.
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from those runs, and
@@ -252,7 +280,14 @@ equal to its resynthesized RTL, `make reve-masks` lists the masks that differ
 from D's and draws the change, and `make reve-views-readback` also checks the
 arcs into `eq_ready` of E's Liberty views. `make xprop-netlist` and `make
 xprop-trace` run the four-state reset run on a routed netlist
-(`FINAL_NETLIST`) and trace its first unknown output.
+(`FINAL_NETLIST`) and trace its first unknown output. `make revf-source`,
+`make revf-sim` and `make revf` do for revision F what the `revd-` targets do
+for D, at F's periods, which they take from F's design description, and
+`make revf-TARGET` makes revision A's target TARGET for F. `make revf-on-revd
+SIGNOFF_RUN_D=NAME` times D's layout at F's clocks by path class, `make
+revf-pins` compares F's pins with D's layout, and `make revf-views-readback`
+and `make revf-views-figures SIGNOFF_RUN_F=NAME` read F's views back with the
+arcs into `eq_ready` and set them beside flat timing.
 `make summaries RUN=RUN SIGNOFF_RUN=NAME`
 writes the timing and IR summaries of a sign-off run into `runs/RUN/`.
 Set `THREADS` to pin the thread count.
@@ -269,10 +304,11 @@ their versions and the step that each runs are listed in `tools/README.rst`.
 | `rtl/` | SystemVerilog RTL, one module a file |
 | `tb/`, `tests/cases/` | Reference model, self-checking testbench and its scenarios, four-state and scan shift benches |
 | `constraints/` | SDC of the functional and shift modes |
-| `flow/` | Floorplan, placement, clock tree, routing, finishing and ECO scripts with their settings, revision D's settings and steps, and revision E's stage |
+| `flow/` | Floorplan, placement, clock tree, routing, finishing and ECO scripts with their settings, revision D's settings and steps, revision E's stage, and revision F's settings, clock lead and held port path |
 | `eco/` | Revision C's patch to the RTL, bench and specification, its logic on revision B's registers, and revision E's patch |
 | `revd/` | Revision D's patch to the RTL and the implementation parts of the specification |
-| `scripts/` | Rebuild stamps, views and their readback, GDS merge, run summaries, the project's own checks, and revision E's estimate, DEF cut-back and splice, mask comparison and four-state trace |
+| `revf/` | Revision F's patch to the RTL, design description, bench and specification, and revision D's pin table |
+| `scripts/` | Rebuild stamps, views and their readback, GDS merge, run summaries, the project's own checks, revision E's estimate, DEF cut-back and splice, mask comparison and four-state trace, and revision F's timing by path class and pin comparison |
 | `signoff/` | Sign-off configurations, locked limits and pending items |
 | `doc/` | Specification, ports and registers, implementation, integration notes, design review |
 | `runs/` | Run table, run records and layout pictures |
