@@ -95,11 +95,11 @@ three registered terms through an AND-OR gate and a multiplexer on
 macros are clocked 0.19 to 0.45 ns ahead of their capture registers, chosen
 by read slack within a skew bound, and the flow holds the gates of the `eq_`
 path to `eq_ready` from hold repair (implementation notes, section 10). The
-locked testbench passes unchanged at 7.4404 ns with F's two new cases
-(deadlines at 27,648 cycles and the AXI take edges), each seen to fail on
-revision E's RTL. F's hand-off views read back 12 of 12 items with the arcs
-into `eq_ready` present, and its Liberty views agree with flat timing within
-39 ps. Revision D's layout timed at F's clocks, the layout trials and the
+locked testbench passes unchanged at 7.4404 ns with F's new cases:
+deadlines at 27,648 cycles and the AXI take edges, each seen to fail on
+revision E's RTL, and a sweep of the demapper's decision points. F's
+hand-off views read back 12 of 12 items with the arcs into `eq_ready`
+present, and its Liberty views agree with flat timing within 39 ps. Revision D's layout timed at F's clocks, the layout trials and the
 record run are in `runs/20261222-revf-on-revd.rst`,
 `runs/20261222-revf-layout.rst` and `runs/20261222-revf.rst`.
 
@@ -169,8 +169,8 @@ Open, and listed in `doc/design_review.rst` sections 5 to 9:
   synthesized netlist, whose scan chains are not stitched yet, and there it
   finds that the four scan-port exceptions match no path, although the sign-off
   command's notes say that such exceptions are not judged on such a netlist.
-  Tried again with signoff 1.6d (`make early-revc`) before run 20261221-reve2,
-  with the same result. The early runs of `pbex`, `pbex_revd`, `pbex_reve` and `pbex_revf` on their
+  Tried again with signoff 1.6d (`make early-revc`) before run 20261221-reve2
+  and in the CI runs of commits e9d9ca6 and 2a047c3, with the same result. The early runs of `pbex`, `pbex_revd`, `pbex_reve` and `pbex_revf` on their
   layouts read the same constraints with the chains stitched and pass, and the
   whole run of `pbex_revc` passes its exceptions check.
 
