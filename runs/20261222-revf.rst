@@ -160,13 +160,17 @@ magnitudes across the demapper's decision points. It changes the bench alone,
 so the layouts stay as they are. ``signoff run --only
 lock,design,bench,coverage,mutants,gatesim`` on it passed every check, with
 28 of 30 mutants and 18 of 20 control mutants caught, and CI at that commit
-passed 22 of 22 steps in 22 minutes 25 seconds, beside this run.
+passed 22 of 22 steps in 22 minutes 25 seconds, beside this run. After the
+run, ``signoff run signoff/pbex_revf.toml --release`` in the work tree at
+commit 191a8c4, on the layout of this run and the bench of commit 2a047c3,
+gave SIGNOFF PASS with 30 checks passed, the record check finding all 16
+recorded figures again.
 
 7. Not checked
 ==============
 
-The release sign-off from a fresh clone was not run, so release 3.0 is not
-made. Sign-off's comparison of F's routed netlist with its RTL proved 4,804 of
+The release sign-off of all six levels from a fresh clone was not run, so
+release 3.0 is not made. Sign-off's comparison of F's routed netlist with its RTL proved 4,804 of
 5,238 registers' next states and judged the others by 64 random runs of 20,000
 cycles with no difference, as for revision D (4,773 of 5,218). The
 equivalence checker, which CI runs, proved F's placed netlist equal to its RTL

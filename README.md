@@ -83,8 +83,10 @@ hold buffers, four-state reset runs, scan shift through all eight chains,
 core reset recovery, spares, revision B's estimate on revision A, and F's pins
 against D's layout) pass on all six layouts. Revisions A to E are byte for
 byte release 2.1's layouts and stay as released (release 2.1, commit 6c8ca16).
-Release 3.0, which adds revision F, is not made yet: the release sign-off
-from a fresh clone has not been run.
+Release 3.0, which adds revision F, is not made yet: the release sign-off of
+all six levels from a fresh clone has not been run. The release sign-off of
+`pbex_revf` alone, in the work tree on the same layout, passed with 30
+checks and every recorded figure found again.
 
 Revision F runs revision E's function at 134.4 MHz with every transfer on
 E's cycle but the AXI takes. It keeps D's die, macros, fences and pins, and
