@@ -169,12 +169,13 @@ recorded figures again.
 7. Not checked
 ==============
 
-The release sign-off of all six levels from a fresh clone was not run, so
-release 3.0 is not made. Sign-off's comparison of F's routed netlist with its RTL proved 4,804 of
+This run is not the release sign-off. That was run later from a fresh clone
+of commit 696a77a, at all six levels, and passed (run 20261222-release4,
+release 3.0). Sign-off's comparison of F's routed netlist with its RTL proved 4,804 of
 5,238 registers' next states and judged the others by 64 random runs of 20,000
 cycles with no difference, as for revision D (4,773 of 5,218). The
 equivalence checker, which CI runs, proved F's placed netlist equal to its RTL
 from reset with ``scan_en`` held at 0, and sign-off's own check proved the
-routed netlist equal to the synthesized one in every register. The thresholds case of commit 2a047c3 has not been through a whole
-sign-off run of all six levels; the checks that read the bench passed on
-their own.
+routed netlist equal to the synthesized one in every register. The thresholds case of commit 2a047c3 was not in this run; the checks that
+read the bench passed on their own, and the whole release sign-off of run
+20261222-release4 ran it on F.

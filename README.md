@@ -82,11 +82,10 @@ ends in SIGNOFF PASS, and the project's own checks (clock tree, utilization,
 hold buffers, four-state reset runs, scan shift through all eight chains,
 core reset recovery, spares, revision B's estimate on revision A, and F's pins
 against D's layout) pass on all six layouts. Revisions A to E are byte for
-byte release 2.1's layouts and stay as released (release 2.1, commit 6c8ca16).
-Release 3.0, which adds revision F, is not made yet: the release sign-off of
-all six levels from a fresh clone has not been run. The release sign-off of
-`pbex_revf` alone, in the work tree on the same layout, passed with 30
-checks and every recorded figure found again.
+byte release 2.1's layouts and stay as released. Release 3.0 (commit
+696a77a) adds revision F: a fresh clone of it passed the release sign-off at
+all six levels, with the same six layouts and every recorded figure found
+again (run 20261222-release4, `runs/20261222-release4.rst`).
 
 Revision F runs revision E's function at 134.4 MHz with every transfer on
 E's cycle but the AXI takes. It keeps D's die, macros, fences and pins, and
@@ -171,8 +170,9 @@ Open, and listed in `doc/design_review.rst` sections 5 to 9:
   synthesized netlist, whose scan chains are not stitched yet, and there it
   finds that the four scan-port exceptions match no path, although the sign-off
   command's notes say that such exceptions are not judged on such a netlist.
-  Tried again with signoff 1.6d (`make early-revc`) before run 20261221-reve2
-  and in the CI runs of commits e9d9ca6 and 2a047c3, with the same result. The early runs of `pbex`, `pbex_revd`, `pbex_reve` and `pbex_revf` on their
+  Tried again with signoff 1.6d (`make early-revc`) before run 20261221-reve2,
+  in the CI runs of commits e9d9ca6 and 2a047c3, and twice on 2026-12-22 on
+  commit 696a77a, with the same result. The early runs of `pbex`, `pbex_revd`, `pbex_reve` and `pbex_revf` on their
   layouts read the same constraints with the chains stitched and pass, and the
   whole run of `pbex_revc` passes its exceptions check.
 
@@ -226,6 +226,21 @@ fresh clone of commit 6c8ca16 gave SIGNOFF PASS for `pbex` (30 checks),
 and every recorded figure found again, and the project's own checks passing
 on all five (`runs/20261221-release3.rst`). The commits after it change only
 documents and run records.
+
+## Release 3.0
+
+Release 3.0 is commit 696a77a. It adds revision F, the 134.4 MHz speed grade
+in revision D's die and pins, beside revisions A to E, which stay as released
+and rebuild byte for byte equal to release 2.1. Its figures are those above,
+from run 20261222-revf (code of commit c327705, with the bench case of commit
+2a047c3 added after it). In run 20261222-release4 a fresh clone of commit
+696a77a gave SIGNOFF PASS for `pbex` (30 checks), `pbex_revb` (31),
+`pbex_revc` (31), `pbex_revd` (30), `pbex_reve` (31) and `pbex_revf` (30)
+under `signoff run --release`, with lock and record passing, the same six
+layouts as run 20261222-revf and every recorded figure found again, and the
+project's own checks passing on all six (`runs/20261222-release4.rst`). The
+early run's tool row for `pbex_revc` stays open (`signoff/pending`). The
+commits after it change only documents and run records.
 
 ## RTL freeze
 
