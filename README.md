@@ -171,10 +171,12 @@ Open, and listed in `doc/design_review.rst` sections 5 to 9:
   finds that the four scan-port exceptions match no path, although the sign-off
   command's notes say that such exceptions are not judged on such a netlist.
   Tried again with signoff 1.6d (`make early-revc`) before run 20261221-reve2,
-  in the CI runs of commits e9d9ca6 and 2a047c3, and twice on 2026-12-22 on
-  commit 696a77a, with the same result. The early runs of `pbex`, `pbex_revd`, `pbex_reve` and `pbex_revf` on their
-  layouts read the same constraints with the chains stitched and pass, and the
-  whole run of `pbex_revc` passes its exceptions check.
+  in the CI runs of commits e9d9ca6 and 2a047c3, twice on 2026-12-22 on
+  commit 696a77a and once more on commit 0ce9188 on a replaced machine, with
+  the same result. The early runs of `pbex`, `pbex_revd`, `pbex_reve` and
+  `pbex_revf` on their layouts read the same constraints with the chains
+  stitched and pass, and the whole run of `pbex_revc` passes its exceptions
+  check.
 
 The specification deviates from the standard in three points (its section 14):
 
