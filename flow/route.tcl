@@ -20,11 +20,14 @@ read_sdc $sdc_func
 # Global routing
 # ============================================================================
 
-# No reserve on any layer. The vertical channel between the macro columns
-# is the only way north and south through the array on Metal2 and Metal4,
-# since the macros block Metal1 to Metal4 and Metal5 runs east and west, and
-# it needs all of its tracks. A region adjustment only adds to the layer's
-# cut, so the channel cannot be exempted from a reserve elsewhere.
+# Global routing leaves 30% of the Metal2 and Metal3 tracks and 15% of the
+# Metal4 and Metal5 tracks free (layer_adjustments), so that detailed
+# routing keeps room for pin access and vias. The reserve is below the usual
+# one because the vertical channel between the macro columns is the only way
+# north and south through the array on Metal2 and Metal4, since the macros
+# block Metal1 to Metal4 and Metal5 runs east and west. A region adjustment
+# only adds to the layer's cut, so the channel cannot keep a smaller reserve
+# than the rest of the core.
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
