@@ -667,7 +667,7 @@ RTL_FILES_F = $(shell python3 scripts/design.py files $(DESIGN_F))
 PERIODS_F   = CORE_PERIOD=$(shell python3 scripts/design.py period clk $(DESIGN_F)) \
               AXI_PERIOD=$(shell python3 scripts/design.py period s_axi_aclk $(DESIGN_F))
 FILES_F     := $(SETTINGS_D) $(SETTINGS_F) revf/revd_pins.txt flow/revd_place_global.tcl flow/revf_port_path.tcl \
-               flow/revf_clock_lead.tcl \
+               flow/revf_clock_lead.tcl flow/revf_read_repair.tcl \
                flow/revd_shift_hold.tcl $(SDC_SHIFT)
 REVF_MAKE   = $(MAKE) --no-print-directory BUILD=$(BUILD_F) DESIGN=$(DESIGN_F) LEVEL=pbex_revf \
               LEVEL_SETTINGS=$(SETTINGS_F) LEVEL_FILES="$(FILES_F)" LEVEL_SYNTH_FILES=$(DESIGN_F) \

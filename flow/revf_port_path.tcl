@@ -28,6 +28,8 @@ proc input_buffer {inst} {
   return 1
 }
 
+set held_inputs [list]
+
 foreach port_name $held_port_outputs {
   set port_net [[$port_block findBTerm $port_name] getNet]
   $port_net setDoNotTouch 1
@@ -39,7 +41,13 @@ foreach port_name $held_port_outputs {
     if {$inst eq "" || $inst in $held} {
       continue
     }
-    if {[$inst findITerm CLK] ne "NULL" || [input_buffer $inst]} {
+    if {[$inst findITerm CLK] ne "NULL"} {
+      continue
+    }
+    if {[input_buffer $inst]} {
+      if {$inst ni $held_inputs} {
+        lappend held_inputs $inst
+      }
       continue
     }
     if {[llength $held] >= $held_port_cells} {
@@ -60,4 +68,38 @@ foreach port_name $held_port_outputs {
     }
   }
   puts "held: $port_name through [join [lmap inst $held {format "%s (%s)" [$inst getName] [[$inst getMaster] getName]}] {, }]"
+}
+
+# Input buffers of the held paths. Loads other than held gates move to a
+# branch buffer beside the input buffer, where hold repair may add delay.
+set dbu [$port_block getDefUnits]
+
+foreach inst $held_inputs {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+
+  set branch_names [list]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![[$iterm getInst] isDoNotTouch]} {
+      lappend branch_names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  set branch_pins [list]
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    if {[get_full_name $pin] in $branch_names} {
+      lappend branch_pins $pin
+    }
+  }
+
+  if {[llength $branch_pins]} {
+    set location [lmap value [$inst getLocation] {expr {$value / double($dbu)}}]
+    insert_buffer -buffer_cell $held_branch_cell -net [$net getName] -load_pins $branch_pins \
+      -location $location -buffer_name [$inst getName]_branch -net_name [$inst getName]_branch
+  }
+  $inst setDoNotTouch 1
+  $net setDoNotTouch 1
+  puts "held: input buffer [$inst getName] ([[$inst getMaster] getName]), [llength $branch_pins] of its loads on a branch"
 }

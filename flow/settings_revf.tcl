@@ -19,6 +19,13 @@ source [file join [file dirname [file normalize [info script]]] settings_revd.tc
 set macro_read_target    0.30
 set macro_input_reserve  0.50
 
+# On extracted wires after routing, each lead buffer is sized again for
+# this read slack (revf_read_repair.tcl). The skew bound there leaves 0.05 ns
+# of the limit for the last routing round and sign-off's extraction.
+set macro_read_routed_target 0.10
+set macro_routed_skew_bound  0.55
+set clock_repair_rounds      3
+
 # No macro is clocked earlier than the latest register less this bound. The
 # limit on the skew over all sinks is 0.6 ns, and on F's first layout the
 # latest register came out 0.1 ns later after routing than the tree's
@@ -39,7 +46,7 @@ set level_steps {
   global_placement  revd_place_global.tcl
   clock_tree        revf_clock_lead.tcl
   hold_repair       revf_port_path.tcl
-  routed_repair     revd_shift_hold.tcl
+  routed_repair     {revd_shift_hold.tcl revf_read_repair.tcl}
 }
 
 # ============================================================================
@@ -51,9 +58,13 @@ set level_steps {
 # margin put a delay cell of 0.27 to 0.31 ns on it, shared by all three
 # inputs, where sign-off's hold needs none. The gates from the input
 # buffers and registers to each such output are held after setup repair
-# at the tree, ahead of hold repair.
+# at the tree, ahead of hold repair. An input buffer that also feeds
+# registers gets a branch buffer for them, and is held with its net, so
+# that their hold delay goes on the branch and the buffer is never resized
+# into a delay cell.
 set held_port_outputs    {eq_ready}
 set held_port_cells      32
+set held_branch_cell     sg13g2_buf_2
 
 # ============================================================================
 # Pins
