@@ -103,15 +103,21 @@ set_output_delay {*}$axi_edge -min 0.0 $axi_outputs
 # Resets
 # ============================================================================
 
-# rst_n is asserted without a clock and reaches only the two flops of
-# u_core_reset. Its path is bounded by one core period instead of being timed
-# to an edge, and has no hold check because the synchronizer takes the release.
+# rst_n is asserted without a clock. It clears the two flops of u_core_reset,
+# whose output resets the core domain at once. In revision F data logic of
+# either clock takes it only through the two flops of u_core_level, while
+# revisions A to E also clear u_core_up_sync with it. Its paths are bounded
+# by one core period instead of being timed to an edge, and have no hold
+# check because the reset has no clock to hold against.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 # Same reason as the bound above: rst_n has no clock to hold against
 set_false_path -hold -from [get_ports rst_n]
 
-# s_axi_aresetn is asserted without a clock and reaches only the two flops of
-# u_axi_reset, so it is bounded by one core period like rst_n.
+# s_axi_aresetn is asserted without a clock. It clears the two flops of
+# u_axi_reset, whose output resets the AXI domain at once. In revision F data
+# logic of either clock takes it only through the two flops of u_axi_level,
+# while revisions A to E also clear u_axi_up_sync with it, whose output the
+# core takes as data. It is bounded by one core period like rst_n.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports s_axi_aresetn]
 # Same reason as the bound above: s_axi_aresetn has no clock to hold against
 set_false_path -hold -from [get_ports s_axi_aresetn]

@@ -42,7 +42,7 @@ reason = "scan flops and chains are added after synthesis"
 scheme = "reset"
 from   = ["rst_n", "s_axi_aresetn"]
 modes  = ["func"]
-reason = "each reset is asserted asynchronously and released through the two flops of its reset_sync"
+reason = "each reset is asserted asynchronously, released through the two flops of its reset_sync, and reaches data logic of either clock only through the two flops of its level_sync"
 
 [[crossing]]
 scheme = "other"
