@@ -759,7 +759,7 @@ and every count of the specification was examined. The FCH and DL-MAP
 deadline (``MAP_DEADLINE``) is two symbol times of 1,152 samples and becomes
 27,648 cycles, which the 15-bit timer holds. The DL-MAP allowance follows it.
 The others count work, bins, bytes or edges and stay: the map check's
-``W = R (N + 7)`` and its 2,059 cycles, the drain of 720 cycles, the 24 and 48
+``W = R (N + 7)`` and its 18,034 cycles, the drain of 720 cycles, the 24 and 48
 steps a slot, the latency bound of 8 cycles and the 7 implemented, the slot's
 last beat 12 edges after its last step, the abort edges, the three stages of
 the permutation and demapper, the skid depth of four beats, the sequencer's

@@ -39,8 +39,9 @@ data row's owner table once, at ``N + 7`` cycles a row for ``N`` rectangles, so
 it takes ``W = R (N + 7)`` cycles for ``R`` rows from row ``Rm`` to the last.
 The decoder must therefore return the DL-MAP's last byte within ``T - W``
 cycles of the deadline's start for the ring to keep pace, where ``T`` is the
-deadline. With 64 rectangles over row ``Rm`` and 28 FUSC rows (``R`` = 29),
-``W`` is 2,059 cycles. The allowance for this largest map is given below.
+deadline. With 64 rectangles and a FUSC zone that runs from symbol 3 to
+symbol 255 (``R`` = 254), ``W`` is 254 x 71 = 18,034 cycles. The allowance for
+this largest map is given below.
 
 .. table:: DL-MAP allowance for the largest map
 
@@ -48,11 +49,11 @@ deadline. With 64 rectangles over row ``Rm`` and 28 FUSC rows (``R`` = 29),
    Revisions       Deadline ``T``    Allowance ``T - W``
    ==============  ================  ==========================
    A, B            25,344 cycles     25,344 cycles, no check
-   C to E          25,344 cycles     23,285 cycles (189.0 us)
-   F               27,648 cycles     25,589 cycles (190.4 us)
+   C to E          25,344 cycles     7,310 cycles (59.3 us)
+   F               27,648 cycles     9,614 cycles (71.5 us)
    ==============  ================  ==========================
 
-The check counts work rather than time, so it keeps its 2,059 cycles at
+The check counts work rather than time, so it keeps its 18,034 cycles at
 revision F's clock, and the allowance stays short of the 205.7 us of two
 symbol times. This shortfall comes from revision C and is not closed in
 revision F. A map that comes later but within ``T`` cycles is still
@@ -420,7 +421,7 @@ items below into account.
                                ``make revf-pins`` checks against revision D's
                                layout
    FCH and DL-MAP deadline     27,648 cycles, counted on the edges of section 1
-   DL-MAP allowance            25,589 cycles (190.4 us) for the largest map, with
+   DL-MAP allowance            9,614 cycles (71.5 us) for the largest map, with
                                revision C's shortfall carried over
    AXI transfers               Readies from registers, so each transfer is taken
                                one edge later. The first transfer after an AXI

@@ -154,9 +154,9 @@ Open, and listed in `doc/design_review.rst` sections 5 to 9:
   of the four surviving mutants); revision D removes it. In revisions C to E
   one of 20 control mutants survives, a test in the planner's FCH step that a
   frame start always makes true, in code that all revisions share.
-* Revisions C to F delay the data pass by up to 2,059 cycles for the largest
-  map, so the decoder's DL-MAP allowance shrinks from 25,344 to 23,285 cycles
-  in C to E, and from 27,648 to 25,589 cycles (190.4 us) in F (integration
+* Revisions C to F delay the data pass by up to 18,034 cycles for the largest
+  map, so the decoder's DL-MAP allowance shrinks from 25,344 to 7,310 cycles
+  in C to E, and from 27,648 to 9,614 cycles (71.5 us) in F (integration
   notes, section 1).
 * Revision D's shared ties save 6,423 um2 against revision A, less than the
   plan's 9,000 um2, because they also drive the 2,452 reset pins that lost
