@@ -277,6 +277,12 @@ in a run record or in this table.
    * - W-17
      - Revision F's port-to-port path from the ``eq_`` flags to ``eq_ready`` keeps +0.132 ns of its 0.790 ns at sign-off extraction (from ``eq_frame_start``; +0.139 ns from ``eq_symbol_start`` and from ``eq_valid``). One delay cell from hold repair on it, about 0.3 ns at the slow corner, makes it fail
      - The flow holds the gates from the input buffers and registers to ``eq_ready`` after setup repair, so hold repair leaves the path alone, and hold from ``eq_valid`` keeps +0.141 ns at the fast corner. Section 4 of the run record "Run 20261222-revf-layout: revision F's floorplan, clock tree and closure" gives the failing forms
+   * - W-19
+     - Revision F builds the next row's owner table in ``3k + 7`` cycles for ``k`` reads of the burst table, so the step from a row of one PUSC or AMC slot loses 3 cycles for each rectangle beyond four that starts in the next row (beyond twelve after a FUSC slot), up to 130 cycles when 48 AMC rectangles start there. A row of ``s`` slots of ``S`` steps passes ``(sS - 7) / 3`` reads without loss
+     - Stated in specification section 4.3. The bench's row-steps case checks one starting rectangle at every map size, and an experiment with 1 to 8 starting rectangles after a row of one PUSC slot, and 11 to 14 after a FUSC slot, matched the formula
+   * - W-20
+     - In revision F the registers that the other domain reads have no asynchronous reset and keep their values until the edge after the reset's copy falls. An event of the cycle in which ``rst_n`` falls is taken from logic that the reset is clearing, so that edge may or may not count it before the registers clear
+     - Stated in specification section 10.2 as a read returning the value before the reset or zero. No simulation without cell delays can show it
    * - W-18
      - Revision F's sequencer, register to register, kept +0.069 ns at sign-off extraction on the layout of commit e9d9ca6 and +0.629 ns on run 20261222-revf's, with +0.503 ns on the first layout of F's RTL, so its margin follows the placement draw rather than one path
      - Met at sign-off. Each layout of F is judged by sign-off's setup slack, and section 5 of the run record "Run 20261222-revf-layout: revision F's floorplan, clock tree and closure" gives the class figures
@@ -495,3 +501,53 @@ checkout of commit c327705.
      - Text corrected; the port registers stand beside their pins
      - Sign-off's port budget and port-register checks
      - Passed: LLR ports +0.487 ns, map ports +0.722 ns
+
+10. Review of revision F's corrections
+======================================
+
+Three faults of revision F's RTL and four points of its documents were found
+after release 3.0, each by working a case through the specification, the
+standard and the RTL. The changes were then reviewed as the plan was, once for
+ordinary operation and once for limits, resets and budgets. The timing status
+is that of F's sign-off on the layout of its mended RTL.
+
+.. list-table:: Review of revision F's corrections
+   :header-rows: 1
+   :widths: 6 7 30 27 20 10
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - RF-8
+     - Serious
+     - A DL-MAP whose STC_DL_Zone IEs for a PUSC zone at symbol 3 and a FUSC zone at symbol 5 carry AMC type 0b00, as the standard sets it outside AMC zones, is aborted with cause FORMAT, and no data beat leaves. The zone check judged the AMC type of every zone IE
+     - The AMC type is judged only when the permutation field is 3, in the parser and in the reference model; an AMC zone with another AMC type still aborts
+     - The AMC types case of the zones run, which fails on the released RTL (0 of 40 data beats) and checks AMC zones of types 0, 2 and 3
+     - Passed
+   * - RF-9
+     - Serious
+     - With ``N`` rectangles, rectangle A alone in row 0 and B alone in row 1, B's first beat follows A's last by 6 cycles up to ``N`` = 16 and by 54 at ``N`` = 64 (FUSC rows 12 and 36). The next row's owner table read all ``N`` words from the take of the current row, ``N + 7`` cycles, longer than a row of one slot
+     - The map check links the rectangles in the order of their first rows, and each data row reads only the rectangles that continue into it, on a list that the previous build links, and those that start in it; the table is ready ``3k + 7`` cycles after the current row is taken for ``k`` reads. A 64-bit set of continuing rectangles was built first and replaced for its area
+     - The row-steps case of the bursts run (PUSC ``N`` = 2 to 64, FUSC ``N`` = 2 to 64, rectangles of later rows first in the map), which fails on the released RTL at ``N`` = 17 and 41; the largest map timed against the model's check cycles in the format run; the whole bench, mutants and coverage
+     - Passed: 6 and 12 cycles at every ``N``. A row of one slot still loses cycles when more than four (PUSC) or twelve (FUSC) rectangles start in the next row (W-19)
+   * - RF-10
+     - Serious
+     - An asynchronous fall of ``s_axi_aresetn`` reached the sequencer's registers through ``axi_up``, which the AXI reset cleared at once, by paths of different depths, so an edge inside their spread could start a slot while its step count did not restart. A read of STATUS or FRAMES taken as ``rst_n`` falls could mix old bits and zeros
+     - Each domain's reset level passes two flops of its own clock, and only that copy reaches the other domain. The registers that the other domain reads are cleared at the edge after the copy falls and keep their values until then
+     - The AXI reset edge case of the resets run, which fails on the released RTL, with the AXI-reset points moved to the new edge; sign-off's crossing, RTL and gate-level checks; the four-state reset run on RTL and routed netlist. A zero-delay simulation cannot show the race itself, which the structure removes
+     - Passed
+   * - RF-11
+     - Minor
+     - The route script's comment said that global routing keeps no reserve on any layer, while the settings reserve 30% of Metal2 and Metal3 and 15% of Metal4 and Metal5
+     - The comment states the reserve and why it is below the usual one; no layout changes
+     - Reading; the layouts of revisions A to E rebuild equal to release 3.0's
+     - Passed
+   * - RF-12
+     - Minor
+     - The specification, ports notes and integration notes left ten points open at the ports: a frame start while a map row is incomplete, the order of abort causes, CONTROL and CELL against a frame start, an AXI ready after a response, the bound on ``map_ready``, a DL-MAP without a rectangle, a profile write during a parse, the time of a cut, a freed column against a waiting symbol start, and the largest map's check time
+     - Each point stated where a reader looks for it, as revision F does it; the largest map is a FUSC zone from symbol 3 to 255 with 64 rectangles
+     - Reading against the RTL and the bench; no test
+     - Passed

@@ -759,7 +759,7 @@ and every count of the specification was examined. The FCH and DL-MAP
 deadline (``MAP_DEADLINE``) is two symbol times of 1,152 samples and becomes
 27,648 cycles, which the 15-bit timer holds. The DL-MAP allowance follows it.
 The others count work, bins, bytes or edges and stay: the map check's
-``W = R (N + 7)`` and its 18,034 cycles, the drain of 720 cycles, the 24 and 48
+``N + 7`` cycles a row, the drain of 720 cycles, the 24 and 48
 steps a slot, the latency bound of 8 cycles and the 7 implemented, the slot's
 last beat 12 edges after its last step, the abort edges, the three stages of
 the permutation and demapper, the skid depth of four beats, the sequencer's
@@ -807,7 +807,64 @@ cut comes only while nothing can be taken, which an assertion checks. The
 latency from gather address to beat is checked in every bench run by
 ``a_gather_latency`` (edges 0 to 6) and ``a_beat_latency`` (edges 6 to 7).
 
-10.3 Floorplan and pins
+A zone IE's AMC type is judged only when its permutation field is 3
+(``zone_local_fault`` in the map parser), as the standard sets it to 0 in PUSC
+and FUSC zone IEs. The reference model judges it in the same way.
+
+10.3 Owner-table build
+----------------------
+
+The released sequencer built each data row's owner table by reading all
+``N`` words of the burst table, one a cycle, and started only once the current
+row was taken, so the next row was ready ``N + 7`` cycles later, longer than a
+row of one slot (24 or 48 cycles). F reads only the rectangles that cross the
+row, through two lists of 6-bit links kept in spare bits of the burst table
+words (``start_link`` and ``live_link``, written through the macro's bit
+mask).
+
+* The map check already reads every word for each row. A word that starts in
+  the row being checked is linked from the one that started before it, so the
+  start links run in the order of the data pass. The write takes the port for
+  one cycle and the remaining reads of the row wait, which adds at most
+  ``N - 1`` cycles to the check.
+* A data row's build reads first the rectangles that continue from the row
+  before, along their live links, and then those that start in it, along the
+  start links from the head left by the previous build. The last start link
+  read names a rectangle that starts later, which becomes the next head with
+  its row, so a row with no starting rectangle reads none.
+* Each read's word names the next read, which is issued on the cycle the word
+  arrives, three cycles after its own. A rectangle that continues past the row
+  is linked into the next row's list by a write in one of the two free cycles
+  that follow.
+
+With ``k`` reads the table is ready ``3k + 7`` cycles after the current row is
+taken, which the specification's section 4.3 turns into the condition for a
+step without loss. The bench's row-step case times the step with 2 to 64
+rectangles in PUSC and FUSC rows, and an experiment with ``S`` rectangles
+starting after a row of one slot gave no lost cycle up to ``S`` = 4 in PUSC
+and ``S`` = 12 in FUSC, then 3 cycles for each further one, as the formula
+gives. A 64-bit set of continuing rectangles with a priority search was built
+first and cost about 9,000 um2 at synthesis, against about 7,600 um2 for the
+lists, which replace it.
+
+10.4 Reset levels
+-----------------
+
+Each domain's reset level passes two flops of its own clock without reset
+(``level_sync``), and only that copy reaches the other domain. The core reads
+``axi_up`` and the configuration registers, and the AXI domain reads
+``core_up`` and the status registers, all as timed paths between the two
+synchronous clocks. The configuration registers (enable, IDcell, segment and
+profiles) have no asynchronous reset and are cleared at the AXI edge after
+``axi_up`` falls, a write taken at the same edge winning. The status registers
+(FRAMES, the abort counters and a frame-active flag set at a frame start and
+cleared at its end) have none either, and are cleared at the core edge after
+``core_up`` falls. No event comes while the core is in reset, so they hold
+their values from the fall of ``rst_n`` to that edge. Before F, ``axi_up`` and
+``core_up`` were cleared asynchronously by the other domain's reset, so an
+asynchronous fall could reach registers at different edges.
+
+10.5 Floorplan and pins
 -----------------------
 
 F keeps D's die, macro array, fences, reset tree, spares and hold repair in
@@ -824,7 +881,7 @@ give it the planned 45% fill, and at 58 to 60% it shortened the lane nets by
 about 60% and cleared the first global route's overflow, but left worse setup
 after placement in both draws, so D's placement stays.
 
-10.4 Clock tree
+10.6 Clock tree
 ---------------
 
 The column macros are clocked ahead of their capture registers by
@@ -855,7 +912,31 @@ its capture registers and on all registers, and its slack.
 The skew over all sinks, macros included, is what the limit of 0.6 ns bounds,
 and the clock-tree check also prints the registers alone.
 
-10.5 Port-to-port path
+Routed clock wires make the tree later, most of all under a buffer that
+drives a long wire, and move the macros and the latest registers apart. In
+the first layout of the mended RTL the latest registers hung under an 8-drive
+buffer with 0.2 pF of wire and came 0.2 ns after the tree's estimate, and
+column 3 bank 0 lost 0.16 ns of read slack on its routed lead wire. So
+``flow/revf_read_repair.tcl`` runs in the route stage's repair on extracted
+wires. It sizes up the slowest buffer on the way to the latest register while
+that register comes at least 10 ps earlier and no hold path fails, and then
+sizes each lead buffer again. The size kept is the one that clocks the macro
+latest while its read paths keep the routed target and its inputs their
+reserve, with its clock pin above the latest register less the routed skew
+bound where possible. Its report is ``5_route.read_repair.rpt``.
+
+.. table:: Settings of the routed resizing
+
+   =====================  ========  ===================================================
+   Setting                Value     Reason
+   =====================  ========  ===================================================
+   Routed read target     0.10 ns   slack of the read paths on extracted wires
+   Routed skew bound      0.55 ns   leaves 0.05 ns of the limit for the last routing
+                                    round and sign-off's extraction
+   Rounds                 3         buffers sized up on the latest register's path
+   =====================  ========  ===================================================
+
+10.7 Port-to-port path
 ----------------------
 
 The repairs keep a hold margin of 0.10 ns. On ``eq_valid`` to ``eq_ready`` it
@@ -866,7 +947,13 @@ input buffers and registers to ``eq_ready`` with their nets, so that setup
 repair has sized them and hold repair leaves them. The path from
 ``eq_valid`` then keeps +0.141 ns of hold at the fast corner.
 
-10.6 Targets
+In the first layout of the mended RTL hold repair turned the input buffer of
+``eq_valid`` into a delay cell of 0.27 ns, as the input buffers were not held.
+The step therefore also holds each input buffer at the path's start with its
+net, after moving the buffer's other loads to a branch buffer beside it,
+where hold repair may add the delay that those registers need.
+
+10.8 Targets
 ------------
 
 F's own targets stand in ``signoff/pbex_revf.toml`` and the project's scripts.

@@ -40,8 +40,10 @@ it takes ``W = R (N + 7)`` cycles for ``R`` rows from row ``Rm`` to the last.
 The decoder must therefore return the DL-MAP's last byte within ``T - W``
 cycles of the deadline's start for the ring to keep pace, where ``T`` is the
 deadline. With 64 rectangles and a FUSC zone that runs from symbol 3 to
-symbol 255 (``R`` = 254), ``W`` is 254 x 71 = 18,034 cycles. The allowance for
-this largest map is given below.
+symbol 255 (``R`` = 254), ``W`` is 254 x 71 = 18,034 cycles. Revision F also
+links the rectangles during the check, which adds at most ``N - 1`` cycles, so
+its ``W`` is at most 18,097 cycles. The allowance for this largest map is given
+below.
 
 .. table:: DL-MAP allowance for the largest map
 
@@ -50,10 +52,10 @@ this largest map is given below.
    ==============  ================  ==========================
    A, B            25,344 cycles     25,344 cycles, no check
    C to E          25,344 cycles     7,310 cycles (59.3 us)
-   F               27,648 cycles     9,614 cycles (71.5 us)
+   F               27,648 cycles     at least 9,551 cycles (71.1 us)
    ==============  ================  ==========================
 
-The check counts work rather than time, so it keeps its 18,034 cycles at
+The check counts work rather than time, so it takes as many cycles at
 revision F's clock, and the allowance stays short of the 205.7 us of two
 symbol times. This shortfall comes from revision C and is not closed in
 revision F. A map that comes later but within ``T`` cycles is still
@@ -165,6 +167,16 @@ AXI reset (``s_axi_aresetn``) clears every AXI register, so the enable bit
 falls, the frame in progress is aborted with cause AXI_RESET, and the AXI ready
 signals are low while it lasts. The specification's section 10.2 gives both
 in full.
+
+In revision F each domain takes the other's reset through two flops of its
+own clock, so the other domain sees a reset two edges after it falls, and
+both clocks must run while a reset is asserted for that edge to come. The
+core then aborts the frame at the first ``clk`` edge after the second
+``s_axi_aclk`` edge that follows the fall of ``s_axi_aresetn``, and STATUS,
+FRAMES and the abort counters read zero from the first ``s_axi_aclk`` edge
+after the second ``clk`` edge that follows the fall of ``rst_n``. In
+revisions A to E the other domain sees a reset as it falls, at an edge that
+can differ between its registers.
 
 5. Physical integration
 =======================
@@ -421,8 +433,21 @@ items below into account.
                                ``make revf-pins`` checks against revision D's
                                layout
    FCH and DL-MAP deadline     27,648 cycles, counted on the edges of section 1
-   DL-MAP allowance            9,614 cycles (71.5 us) for the largest map, with
-                               revision C's shortfall carried over
+   DL-MAP allowance            At least 9,551 cycles (71.1 us) for the largest
+                               map, with revision C's shortfall carried over
+   Zone IEs                    The AMC type is judged only in an AMC zone, so a
+                               PUSC or FUSC zone IE with AMC type 0, as the
+                               standard sets it, is taken where revisions A to
+                               E abort the frame with cause FORMAT
+   Row step                    The next row's owner table is built from the
+                               rectangles that cross it, so the step from a row
+                               of one PUSC slot costs no cycle while at most four
+                               rectangles start in the next row, whatever the
+                               map's size (specification section 4.3)
+   Reset edges                 Each domain sees the other's reset at an edge of
+                               its own clock, two edges after the reset falls,
+                               and a status read returns the value before a
+                               core reset or zero (specification section 10.2)
    AXI transfers               Readies from registers, so each transfer is taken
                                one edge later. The first transfer after an AXI
                                reset is still taken at the fourth edge, and a
