@@ -101,6 +101,10 @@ stage.
    20261222-revf-first        27d2282   sign-off     +0.145     0          +0.056    n/a         0        670,710      ``20261222-revf-layout.rst``, section 3
    20261222-revf-pins         c327705   sign-off     +0.132     0          +0.054    n/a         n/a      671,121      ``20261222-revf-layout.rst``, section 5
    20261222-revf              c327705   sign-off     +0.132     0          +0.054    n/a         0        671,121      ``20261222-revf.rst``
+   20261222-revf2-set         none      sign-off     +0.088     0          +0.074    n/a         n/a      688,770      ``20261222-revf2.rst``, section 2
+   20261222-revf2-lists       none      sign-off     +0.043     0          +0.065    n/a         n/a      679,260      ``20261222-revf2.rst``, section 2
+   20261222-revf2-held        none      sign-off     -0.033     -0.15      +0.075    n/a         n/a      679,894      ``20261222-revf2.rst``, section 2
+   20261222-revf2             86cc020   sign-off     +0.082     0          +0.075    n/a         0        679,897      ``20261222-revf2.rst``
    =========================  ========  ===========  =========  =========  ========  ==========  =======  ===========  =====================================
 
 Revision F is judged like revision B at its own periods. Run
@@ -116,7 +120,14 @@ skew. Its layout and the lead runs from commit 27d2282 to e9d9ca6 had the pin
 placer's pins, not D's. Run 20261222-revf-pins timed the layout with D's pins
 by ``signoff run --only parasitics,slack,clocks,electrical``. Run
 20261222-revf rebuilt all six levels from a clean checkout, with revisions A
-to E equal to release 2.1, and recorded ``runs/signoff.csv``.
+to E equal to release 2.1, and recorded ``runs/signoff.csv``. The revf2 runs
+laid out F's corrected RTL in the work tree, timed by ``signoff run --only
+slack,electrical``: the set run with a 64-bit set of continuing rectangles,
+the lists run with the lists that replaced it, and the held run with the
+input buffers of the ``eq_`` path held, whose TNS sums five column read
+endpoints. Run 20261222-revf2 rebuilt all six levels from a clean checkout,
+with revisions A to E equal to releases 2.1 and 3.0, and recorded
+``runs/signoff.csv``.
 
 Run 20261220-handoff wrote, read back and timed the hand-off views of both
 revisions of run 20261220-regions (``20261220-handoff.rst``).
