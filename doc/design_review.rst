@@ -270,13 +270,13 @@ in a run record or in this table.
      - Detailed routing ends with no violation. The trials and the fences' cost are in section 3 of the run record "Run 20261221-revd: revision D and the four-level build". Its section 10 (Demappers by region) finds 97,183 um2 of the unfenced demappers in the channels and 79,699 um2 east of the lane select, whose 158 mm of lane data and LLR nets cross the channel mouths twice. Revision E, a metal-only ECO, keeps this placement, and so does revision F. In F's lanes region trial the channels emptied, 64 to 73 read capture registers stood more than 100 um from their macros (18 to 22 in D's floorplan), and the gates of ``eq_ready`` moved 490 to 730 um from the west edge (run record "Run 20261222-revf-layout: revision F's floorplan, clock tree and closure", section 2)
    * - W-15
      - In revision F one control mutant survives: ``s_axi_arvalid`` held at 1 in the read take term of the AXI registers (``read_ready && s_axi_arvalid``). The read ready rises only after ``s_axi_arvalid`` was seen high, and the AXI rule keeps a valid high until its transfer, so only a source that breaks the rule could show the mutant
-     - Sign-off's mutant check passes with this survivor (run 20261222-revf). A test would need a source that breaks the AXI rule. The same run also left a mutant of the demapper's new compare against 632 on lane 1 (bit 4 of a magnitude held at 1); the thresholds case of the modulation run, which sweeps component magnitudes across every decision point at five scales, catches it, and F's mutants rose from 27 to 28 of 30 (commit 2a047c3). The other survivors are revision D's owner-table reset and the planner's FCH step of revisions C to E
+     - Sign-off's mutant check passes with this survivor (runs 20261222-revf and 20261222-revf2). A test would need a source that breaks the AXI rule. The same run also left a mutant of the demapper's new compare against 632 on lane 1 (bit 4 of a magnitude held at 1); the thresholds case of the modulation run, which sweeps component magnitudes across every decision point at five scales, catches it, and F's mutants rose from 27 to 28 of 30 (commit 2a047c3). The other survivors are revision D's owner-table reset and the planner's FCH step of revisions C to E
    * - W-16
-     - Revision F's core tree has 0.519 ns of skew over all sinks at the slow corner against the 0.6 ns limit, where the registers alone have 0.276 ns. The column macros' lead spends the difference, and a lead bounded at 0.55 ns under the latest register gave 0.621 ns at sign-off, since routing moved that register 0.1 ns later than the tree's estimate
-     - The lead is bounded at 0.45 ns under the latest register, which costs about 0.06 ns of read slack (column reads +0.204 ns). The clock-tree check prints the skew over all sinks and over the registers alone, and fails above 0.6 ns, which leaves 0.081 ns for a change that moves the latest register
+     - Revision F's core tree has 0.510 ns of skew over all sinks at the slow corner against the 0.6 ns limit, where the registers alone have 0.275 ns (run 20261222-revf2; 0.519 and 0.276 ns in release 3.0). The column macros' lead spends the difference. Routing moves the latest registers up to 0.2 ns later than the tree's estimate, and on the first layout of the corrected RTL the skew reached 0.653 ns
+     - The lead is bounded at 0.45 ns under the latest register at the tree, and on extracted wires the buffer over the latest registers is sized up and each lead buffer sized again within 0.55 ns (column reads +0.138 ns). The clock-tree check prints the skew over all sinks and over the registers alone, and fails above 0.6 ns, which leaves 0.090 ns
    * - W-17
-     - Revision F's port-to-port path from the ``eq_`` flags to ``eq_ready`` keeps +0.132 ns of its 0.790 ns at sign-off extraction (from ``eq_frame_start``; +0.139 ns from ``eq_symbol_start`` and from ``eq_valid``). One delay cell from hold repair on it, about 0.3 ns at the slow corner, makes it fail
-     - The flow holds the gates from the input buffers and registers to ``eq_ready`` after setup repair, so hold repair leaves the path alone, and hold from ``eq_valid`` keeps +0.141 ns at the fast corner. Section 4 of the run record "Run 20261222-revf-layout: revision F's floorplan, clock tree and closure" gives the failing forms
+     - Revision F's port-to-port path from the ``eq_`` flags to ``eq_ready`` keeps +0.082 ns of its 0.790 ns at sign-off extraction (from ``eq_symbol_start``; +0.096 ns from ``eq_frame_start`` and +0.137 ns from ``eq_valid``, run 20261222-revf2; +0.132 ns in release 3.0). The corrected RTL's synthesis gives an ``sg13g2_a221oi_1`` on it. One delay cell from hold repair on it, about 0.3 ns at the slow corner, makes it fail
+     - The flow holds the gates, the input buffers and their nets from the inputs and registers to ``eq_ready`` after setup repair, so hold repair leaves the path alone. Section 4 of the run record "Run 20261222-revf-layout: revision F's floorplan, clock tree and closure" and section 2 of "Run 20261222-revf2: revision F's corrections, six levels" give the failing forms
    * - W-19
      - Revision F builds the next row's owner table in ``3k + 7`` cycles for ``k`` reads of the burst table, so the step from a row of one PUSC or AMC slot loses 3 cycles for each rectangle beyond four that starts in the next row (beyond twelve after a FUSC slot), up to 130 cycles when 48 AMC rectangles start there. A row of ``s`` slots of ``S`` steps passes ``(sS - 7) / 3`` reads without loss
      - Stated in specification section 4.3. The bench's row-steps case checks one starting rectangle at every map size, and an experiment with 1 to 8 starting rectangles after a row of one PUSC slot, and 11 to 14 after a FUSC slot, matched the formula

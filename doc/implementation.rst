@@ -796,7 +796,8 @@ CSI in stage 1 and by the gain in stage 2 was also exact, but cost about
 19,600 um2 and placed worse. The 16 side bits (``component_rising`` and
 ``product_rising``) are data registers without reset, written before every
 read like the stage data of section 8.4, which brings the bits without reset
-to 2,468.
+to 2,468. The 4 flops of the reset levels and the 115 status and
+configuration bits of section 10.4 bring them to 2,587.
 
 Three smaller changes shorten paths that F's first placements showed. The
 beat decode reads only the one ready register that decides each kind of beat.

@@ -111,8 +111,10 @@ against release 3.0's +0.132 ns, since synthesis now gives an
 ===========
 
 Every level ends in SIGNOFF PASS (``signoff-summary.txt`` beside this record,
-from each level's report), and every own check passes (``own-checks.txt``).
-The run took 78 minutes and exited with code 0.
+from each level's report), and every own check passes. The run took 78
+minutes and exited with code 0. Its log is interleaved with that of a second
+copy (section 6), so the own checks were run again on this run's layouts and
+sign-off parasitics after it, with the same results (``own-checks.txt``).
 
 .. table:: Sign-off verdicts
 
@@ -213,9 +215,12 @@ the others by 64 random runs of 20,000 cycles with no difference, and proved
 the routed netlist equal to the synthesized one in every register. The race
 that the reset levels remove cannot be shown by a simulation without cell
 delays, so RF-10 rests on the structure, which sign-off's crossing check
-reads. F's hand-off views were written by the run and read by its sign-off,
-but ``make revf-views-readback`` and ``revf-views-figures`` were not run on
-this layout. A second copy of the same ``make signoff`` ran by mistake beside
-this one in another folder without the shared folder, where the lock check
-had nothing to compare; it gave the same verdicts otherwise, and only this
-run's outputs are used.
+reads. F's hand-off views were written by the run, and after the run ``make
+revf-views-readback`` passed 12 of 12 items on them, with the arcs from
+``eq_valid``, ``eq_frame_start`` and ``eq_symbol_start`` to ``eq_ready``
+present at every corner, and ``make revf-views-figures`` found the Liberty
+views within 37 ps of flat timing at the slow corner, 22 ps at the typical
+corner and 15 ps at the fast corner. A second copy of the same ``make
+signoff`` ran by mistake beside this one in another folder without the shared
+folder, where the lock check had nothing to compare; it gave the same verdicts
+otherwise, and only this run's outputs are used.

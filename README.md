@@ -107,7 +107,9 @@ hold repair (implementation notes, section 10). The locked testbench passes
 unchanged at 7.4404 ns with F's cases: deadlines at 27,648 cycles, the AXI
 take edges, a sweep of the demapper's decision points, AMC types, row steps
 with up to 64 rectangles and the edge at which the core sees an AXI reset,
-the last three seen to fail on release 3.0's RTL. Revision D's layout timed
+the last three seen to fail on release 3.0's RTL. F's hand-off views read
+back 12 of 12 items with the arcs into `eq_ready` present, and its Liberty
+views agree with flat timing within 37 ps. Revision D's layout timed
 at F's clocks, the first layout trials, the record run of release 3.0 and
 this run are in `runs/20261222-revf-on-revd.rst`,
 `runs/20261222-revf-layout.rst`, `runs/20261222-revf.rst` and
