@@ -445,7 +445,9 @@ The plan's section on revision F was reviewed as first written, against the
 requirements and the released project, once for faults in ordinary operation
 and once for faults at limits, errors, mode changes and budgets. Both readings
 took in the locked testbench, the RTL, revision D's run record and the kit's
-slow-corner Liberty. The plan was then changed as below. The timing status is
+slow-corner Liberty. The plan was then changed as below. The locked bench ran
+on F unchanged until F's corrections of section 10, whose patch moves the
+AXI-reset points to F's reset edge and mends the model's zone check. The timing status is
 that of run 20261222-revf, which rebuilt all six revisions from a clean
 checkout of commit c327705.
 
@@ -463,13 +465,13 @@ checkout of commit c327705.
      - Serious
      - A registered ``eq_ready`` behind a skid buffer takes a beat that the released interface refuses. In the locked workload run frame 1's frame-start beat is offered while frame 0 drains its last row. D holds it with ``eq_ready`` low, but a ready registered high at the edge before lets the skid buffer take it and then falls inside the symbol ("eq_ready low within a symbol"). The resets run then sees symbol 5 taken into column 0 before the DL-MAP returns, and E's idle-ready case sees ``eq_ready`` low between beats
      - No skid buffer. Three registers in the column writer hold E's terms for the current cycle, loaded from the next state of the writer and of the frame state, and an AND-OR gate and a multiplexer on ``eq_valid`` form the port within the 0.790 ns budget. The flow holds that path's gates after setup repair
-     - The locked bench unchanged on F, E's idle-ready case, assertions on each register against E's expression, the four-state reset run on F's RTL and routed netlist, and sign-off's slack from every ``eq_`` input to ``eq_ready``
+     - The locked bench on F, E's idle-ready case, assertions on each register against E's expression, the four-state reset run on F's RTL and routed netlist, and sign-off's slack from every ``eq_`` input to ``eq_ready``
      - Passed: +0.132 ns at sign-off extraction (W-17); the idle-ready case passes over 9,430 idle cycles
    * - RF-2
      - Serious
      - The locked model sends a slot's last beat 12 edges after its last gather step (specification section 10.2). With an eighth pipeline cycle in the demapper, the resets sweep point that puts an AXI reset 37 edges before the frame's final beat sees F start the last slot an edge earlier, deliver it and count the frame, where the model expects an AXI abort without that slot. The FUSC-tail point and C's FCH-row cases fail the same way
      - Latency stays 7 cycles. Stage 1 decides which side of the outer 64-QAM metric applies (magnitude at most 632), stage 3 computes it with one subtraction, and the 12 x 17 multiply stays in stage 2
-     - ``a_gather_latency`` with ``a_beat_latency`` in every bench run (seen to fire when set to 5), the locked bench unchanged on F, an exhaustive comparison with E's demapper, and sign-off's setup slack on the demappers
+     - ``a_gather_latency`` with ``a_beat_latency`` in every bench run (seen to fire when set to 5), the locked bench on F, an exhaustive comparison with E's demapper, and sign-off's setup slack on the demappers
      - Passed: 7 cycles, all 16,777,216 inputs match, demappers +0.306 ns
    * - RF-3
      - Serious
@@ -481,7 +483,7 @@ checkout of commit c327705.
      - Serious
      - AXI readies registered in the same way as D's fail the locked bench. A ready that is high while idle takes a lone write address ("taken with only its address offered"). A write ready that waits a cycle while ``s_axi_arready`` stays D's splits a write and a read offered together ("taken apart"). A read ready delayed from the AXI reset's release takes the first read on the fifth edge, where the bench wants the fourth
      - Each ready rises for one cycle after the edge at which its valids were seen, read like write, from registers released by the AXI reset synchronizer one edge ahead, so that the first read stays on the fourth edge. ``s_axi_bvalid``, ``s_axi_rvalid`` and ``s_axi_rdata`` keep their timing relative to the take, and the interface notes state the extra cycle
-     - The locked bench unchanged on F, F's AXI take case in the resets run (seen to fail on E's RTL with "read taken at edge 2, expected at edge 3"), sign-off's slack on the ``s_axi_`` ports, and the mutants
+     - The locked bench on F, F's AXI take case in the resets run (seen to fail on E's RTL with "read taken at edge 2, expected at edge 3"), sign-off's slack on the ``s_axi_`` ports, and the mutants
      - Passed; one control mutant survives (W-15)
    * - RF-5
      - Serious

@@ -415,8 +415,9 @@ Revision F runs revision E's function at 134.4 MHz. It is built again from
 RTL in revision D's die, with revision D's macro array and pin positions, so
 that it takes revision D's slot in the chip, and it shares no netlist, layout
 or view with the other revisions. Every transfer on the ``eq_``, ``map_`` and
-``llr_`` ports is taken in the same cycle as in revision E, and a gather
-address still reaches its beat in 7 cycles. Only the AXI transfers come an
+``llr_`` ports is taken in the same cycle as in revision E, except for the
+zone IEs, row steps and reset edges in the table below, and a gather address
+still reaches its beat in 7 cycles. Only the AXI transfers come an
 edge later (section 3). Its limits are revision B's. The chip must take the
 items below into account.
 

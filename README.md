@@ -89,7 +89,7 @@ byte the layouts of releases 2.1 and 3.0 and stay as released. Release 3.0
 release yet.
 
 Revision F runs revision E's function at 134.4 MHz with every transfer on
-E's cycle but the AXI takes. It keeps D's die, macros, fences and pins, and
+E's cycle but the AXI takes and those that its three corrections change. It keeps D's die, macros, fences and pins, and
 its RTL is D's and E's with F's patch (`revf/revf.patch`): `eq_ready` from
 three registered terms through an AND-OR gate and a multiplexer on
 `eq_valid`, AXI readies from registers, a demapper that decides the outer
@@ -104,7 +104,8 @@ macros are clocked ahead of their capture registers, chosen by read slack
 within a skew bound and sized again on extracted wires after routing, and the
 flow holds the gates and input buffers of the `eq_` path to `eq_ready` from
 hold repair (implementation notes, section 10). The locked testbench passes
-unchanged at 7.4404 ns with F's cases: deadlines at 27,648 cycles, the AXI
+at 7.4404 ns, with F's patch moving its AXI-reset points to F's reset edge and
+mending the model's zone check, and with F's cases: deadlines at 27,648 cycles, the AXI
 take edges, a sweep of the demapper's decision points, AMC types, row steps
 with up to 64 rectangles and the edge at which the core sees an AXI reset,
 the last three seen to fail on release 3.0's RTL. F's hand-off views read
