@@ -147,3 +147,7 @@ release sign-off at all five levels (``20261221-release3.rst``).
 Run 20261222-release4 built commit 696a77a from a fresh clone and passed the
 release sign-off at all six levels, with all six layouts equal to run
 20261222-revf (``20261222-release4.rst``).
+
+Run 20261223-release5 built commit 658b540 from a fresh clone and passed the
+release sign-off at all six levels, with all six layouts equal to run
+20261222-revf2 (``20261223-release5.rst``).

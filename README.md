@@ -83,10 +83,12 @@ ends in SIGNOFF PASS, and the project's own checks (clock tree, utilization,
 hold buffers, four-state reset runs, scan shift through all eight chains,
 core reset recovery, spares, revision B's estimate on revision A, and F's pins
 against D's layout) pass on all six layouts. Revisions A to E are byte for
-byte the layouts of releases 2.1 and 3.0 and stay as released. Release 3.0
-(commit 696a77a) holds revision F as first released (run 20261222-release4,
-`runs/20261222-release4.rst`); the revision F of this commit is not in a
-release yet.
+byte the layouts of releases 2.1 and 3.0 and stay as released. Release 3.1
+(commit 658b540) holds the corrected revision F: a fresh clone of it passed
+the release sign-off at all six levels, with the same six layouts and every
+recorded figure found again (run 20261223-release5,
+`runs/20261223-release5.rst`). Release 3.0 (commit 696a77a) holds revision F
+as first released.
 
 Revision F runs revision E's function at 134.4 MHz with every transfer on
 E's cycle but the AXI takes and those that its three corrections change. It keeps D's die, macros, fences and pins, and
@@ -269,6 +271,21 @@ early run's tool row for `pbex_revc` stays open (`signoff/pending`). The
 commits after it mend three faults of revision F's RTL, hold the input buffers
 of F's `eq_` path, size F's clock buffers again on extracted wires and change
 documents (run 20261222-revf2).
+
+## Release 3.1
+
+Release 3.1 is commit 658b540. It replaces revision F with the corrected one
+beside revisions A to E, which stay as released and rebuild byte for byte
+equal to releases 2.1 and 3.0. Its figures are those above, from run
+20261222-revf2 (code of commit 86cc020). In run 20261223-release5 a fresh
+clone of commit 658b540 gave SIGNOFF PASS for `pbex` (30 checks),
+`pbex_revb` (31), `pbex_revc` (31), `pbex_revd` (30), `pbex_reve` (31) and
+`pbex_revf` (30) under `signoff run --release`, with lock and record passing,
+the same six layouts as run 20261222-revf2 and every recorded figure found
+again, and the project's own checks passing on all six
+(`runs/20261223-release5.rst`). The early run's tool row for `pbex_revc`
+stays open (`signoff/pending`). The commits after it change only documents
+and run records.
 
 ## RTL freeze
 
