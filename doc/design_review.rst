@@ -240,7 +240,7 @@ in a run record or in this table.
      - The argument is given in ``runs/20261220-regions.rst``. In revision D the two lane 1 mutants are gone with the mapping, and 28 of 30 are caught; both survivors are the owner-table reset of bank 1, drawn twice
    * - W-5
      - A row with few slots followed by a row of many rectangles leaves a gap while the owner table is built from the burst table
-     - Throughput is stated for full PUSC rows, which meet 720 cycles
+     - Throughput is stated for full PUSC rows, which meet 720 cycles. Revisions A to E keep the gap; revision F has none once the next row's columns are full (RF-13)
    * - W-6
      - Lane 1's permutation engine holds the FUSC mapping, which the gather schedule never uses because FUSC rows run on lane 0 alone; the mutant report shows it
      - Left as frozen at RTL freeze in revisions A to C. Revision D removes it, and an assertion fires if lane 1 is given a FUSC step
@@ -277,9 +277,6 @@ in a run record or in this table.
    * - W-17
      - Revision F's port-to-port path from the ``eq_`` flags to ``eq_ready`` keeps +0.082 ns of its 0.790 ns at sign-off extraction (from ``eq_symbol_start``; +0.096 ns from ``eq_frame_start`` and +0.137 ns from ``eq_valid``, run 20261222-revf2; +0.132 ns in release 3.0). The corrected RTL's synthesis gives an ``sg13g2_a221oi_1`` on it. One delay cell from hold repair on it, about 0.3 ns at the slow corner, makes it fail
      - The flow holds the gates, the input buffers and their nets from the inputs and registers to ``eq_ready`` after setup repair, so hold repair leaves the path alone. Section 4 of the run record "Run 20261222-revf-layout: revision F's floorplan, clock tree and closure" and section 2 of "Run 20261222-revf2: revision F's corrections, six levels" give the failing forms
-   * - W-19
-     - Revision F builds the next row's owner table in ``3k + 7`` cycles for ``k`` reads of the burst table, so the step from a row of one PUSC or AMC slot loses 3 cycles for each rectangle beyond four that starts in the next row (beyond twelve after a FUSC slot), up to 130 cycles when 48 AMC rectangles start there. A row of ``s`` slots of ``S`` steps passes ``(sS - 7) / 3`` reads without loss
-     - Stated in specification section 4.3. The bench's row-steps case checks one starting rectangle at every map size, and an experiment with 1 to 8 starting rectangles after a row of one PUSC slot, and 11 to 14 after a FUSC slot, matched the formula
    * - W-20
      - In revision F the registers that the other domain reads have no asynchronous reset and keep their values until the edge after the reset's copy falls. An event of the cycle in which ``rst_n`` falls is taken from logic that the reset is clearing, so that edge may or may not count it before the registers clear
      - Stated in specification section 10.2 as a read returning the value before the reset or zero. No simulation without cell delays can show it
@@ -534,7 +531,7 @@ is that of F's sign-off on the layout of its mended RTL.
      - With ``N`` rectangles, rectangle A alone in row 0 and B alone in row 1, B's first beat follows A's last by 6 cycles up to ``N`` = 16 and by 54 at ``N`` = 64 (FUSC rows 12 and 36). The next row's owner table read all ``N`` words from the take of the current row, ``N + 7`` cycles, longer than a row of one slot
      - The map check links the rectangles in the order of their first rows, and each data row reads only the rectangles that continue into it, on a list that the previous build links, and those that start in it; the table is ready ``3k + 7`` cycles after the current row is taken for ``k`` reads. A 64-bit set of continuing rectangles was built first and replaced for its area
      - The row-steps case of the bursts run (PUSC ``N`` = 2 to 64, FUSC ``N`` = 2 to 64, rectangles of later rows first in the map), which fails on the released RTL at ``N`` = 17 and 41; the largest map timed against the model's check cycles in the format run; the whole bench, mutants and coverage
-     - Passed: 6 and 12 cycles at every ``N``. A row of one slot still loses cycles when more than four (PUSC) or twelve (FUSC) rectangles start in the next row (W-19)
+     - Passed: 6 and 12 cycles at every ``N``. The build of this fix still lost cycles when many rectangles started after a row of one slot, and its check delayed the data pass, which RF-13 and RF-14 mend
    * - RF-10
      - Serious
      - An asynchronous fall of ``s_axi_aresetn`` reached the sequencer's registers through ``axi_up``, which the AXI reset cleared at once, by paths of different depths, so an edge inside their spread could start a slot while its step count did not restart. A read of STATUS or FRAMES taken as ``rst_n`` falls could mix old bits and zeros
@@ -553,3 +550,35 @@ is that of F's sign-off on the layout of its mended RTL.
      - Each point stated where a reader looks for it, as revision F does it; the largest map is a FUSC zone from symbol 3 to 255 with 64 rectangles
      - Reading against the RTL and the bench; no test
      - Passed
+
+11. Review of revision F's row build
+====================================
+
+Two faults of the owner-table build of section 10 (RF-9) were found after
+release 3.1 by working the step after a row of one slot and the data pass's
+start against the specification as released in 3.0. The new build was reviewed
+for ordinary operation and for limits and timing as in section 10, and the
+dense-map stress of the run record gives its random evidence.
+
+.. list-table:: Review of revision F's row build
+   :header-rows: 1
+   :widths: 6 7 30 27 20 10
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - RF-13
+     - Serious
+     - Rectangle A alone in row 0 (one PUSC slot) and 8 to 30 rectangles starting in row 1: B1's first beat follows A's last by 13 to 82 cycles instead of 6, and by 19 to 22 instead of 12 in FUSC. The next row's build began only when the current row was taken and followed the links one read at a time, ready ``3k + 7`` cycles later, which one slot of 24 or 48 steps cannot cover
+     - The map check links the starters of each row in order of subchannel, the build merges them with the continuing rectangles, claims each as it is known to be the lowest, and hands the row to the walker with its first claim. Modulation and boost travel in a queue in walk order, so the owner tables hold only index and last flag. A row without rectangles is passed once its columns are full
+     - The row-step maps of the bursts run (8, 24 and 30 plus 33 starters in PUSC, 16 and 16 plus 47 in FUSC, reversed and scrambled DL-MAP orders, continuing and wide rectangles, A first and last), all failing on release 3.1's RTL; the existing row-steps case; the assertions ``a_row_no_gap``, ``a_build_ahead`` and ``a_table_apart`` in every run; the dense-map stress
+     - Passed: 6 and 12 cycles in every case
+   * - RF-14
+     - Serious
+     - A DL-MAP of 30 rectangles over rows 0 and 1 gives its first data beat 208 cycles after its last byte against 137 in release 3.0, 24 rectangles in row 0 156 against 88, and 64 over rows 0 to 2 380 against 310. The check's link writes took read cycles, up to ``N - 1``, and row ``Rm``'s build then took ``3k + 7`` cycles where release 3.0 took ``N + 7``
+     - The check takes two rows a pass and writes its links after each pass's reads, so ``W`` is at most ``ceil(R / 2) (N + 10) + N - 4``, 9,458 cycles for the largest map, and the data pass starts with the first claim of row ``Rm``
+     - The data-start maps of the bursts run, bounded by release 3.0's figures and failing on release 3.1's RTL; the largest map against the model's ``check_time`` in the format run; the clash timing of the format run taken from the model's passes
+     - Passed: no later than release 3.0 in every case

@@ -812,41 +812,48 @@ A zone IE's AMC type is judged only when its permutation field is 3
 (``zone_local_fault`` in the map parser), as the standard sets it to 0 in PUSC
 and FUSC zone IEs. The reference model judges it in the same way.
 
-10.3 Owner-table build
-----------------------
+10.3 Owner-table build and map check
+------------------------------------
 
-The released sequencer built each data row's owner table by reading all
-``N`` words of the burst table, one a cycle, and started only once the current
-row was taken, so the next row was ready ``N + 7`` cycles later, longer than a
-row of one slot (24 or 48 cycles). F reads only the rectangles that cross the
-row, through two lists of 6-bit links kept in spare bits of the burst table
-words (``start_link`` and ``live_link``, written through the macro's bit
-mask).
+A data row's owner table is built from the rectangles that cross the row, which
+come from two lists of 6-bit links kept in spare bits of the burst table words
+(``start_link`` and ``live_link``, written through the macro's bit mask). Each
+list is in order of subchannel, so the build merges them and claims every
+rectangle as soon as it is the lowest left. Claims therefore arrive in the
+order in which the walker takes the slots, and a row is handed to the walker as
+its build starts. The walker takes it with its first claim, and the rest of its
+claims join ``remaining`` while its first slots are gathered.
 
-* The map check already reads every word for each row. A word that starts in
-  the row being checked is linked from the one that started before it, so the
-  start links run in the order of the data pass. The write takes the port for
-  one cycle and the remaining reads of the row wait, which adds at most
-  ``N - 1`` cycles to the check.
-* A data row's build reads first the rectangles that continue from the row
-  before, along their live links, and then those that start in it, along the
-  start links from the head left by the previous build. The last start link
-  read names a rectangle that starts later, which becomes the next head with
-  its row, so a row with no starting rectangle reads none.
-* Each read's word names the next read, which is issued on the cycle the word
-  arrives, three cycles after its own. A rectangle that continues past the row
-  is linked into the next row's list by a write in one of the two free cycles
-  that follow.
+* The map check reads every word once for two rows (a pass), claiming into
+  ``next_mask`` and ``pair_mask`` and into owner tables 0 and 1, where the
+  entry under a rectangle's last subchannel marks that it starts in the row.
+  After the pass its starters are linked in order of row and subchannel, one
+  write a cycle, through the walker's two-stage lowest-slot lookup, which is
+  idle during the check. The first starter of the map is held as the head.
+* A data row's build keeps the head of each list. The word that arrives is
+  claimed at once when it is the lowest, and otherwise the lowest is read
+  again, so a claim takes three to six cycles against at least 24 cycles a
+  slot. A rectangle that continues past the row is appended to the next row's
+  list by a write in a cycle that no read takes, so that list is in order of
+  subchannel as well.
+* The modulation and boost of each claimed rectangle go into a queue of four
+  entries that the walker pops at each new rectangle, and the owner tables
+  hold only the rectangle's index and its last-slot flag. A read is issued only
+  with room in the queue for what it may claim. Holding modulation and boost
+  in both tables would cost about 40,000 um2 at synthesis.
+* A row without rectangles does not take an owner table, and it is passed as
+  soon as its columns are full, also while the row before is still walked,
+  unless it ends the frame. The build then moves on to the row after it.
 
-With ``k`` reads the table is ready ``3k + 7`` cycles after the current row is
-taken, which the specification's section 4.3 turns into the condition for a
-step without loss. The bench's row-step case times the step with 2 to 64
-rectangles in PUSC and FUSC rows, and an experiment with ``S`` rectangles
-starting after a row of one slot gave no lost cycle up to ``S`` = 4 in PUSC
-and ``S`` = 12 in FUSC, then 3 cycles for each further one, as the formula
-gives. A 64-bit set of continuing rectangles with a priority search was built
-first and cost about 9,000 um2 at synthesis, against about 7,600 um2 for the
-lists, which replace it.
+The assertions ``a_build_ahead`` (a row's claims are all in before its last
+slot ends), ``a_row_no_gap``, ``a_slot_no_gap``, ``a_table_apart`` (a row is
+built only in the table that the walked row does not use), ``a_merge_hits`` and
+``a_queue_ready`` are checked in every bench run. The bench's row-step cases
+time the step from a one-slot row into rows of up to 30 PUSC and 16 FUSC
+starters, in any DL-MAP order, and its data-start cases bound the first data
+beat after the DL-MAP by revision E's timing. The reference model gives the
+check's cycles exactly (``check_time``), and the largest-map case of the
+format run holds the RTL to it.
 
 10.4 Reset levels
 -----------------

@@ -40,10 +40,11 @@ it takes ``W = R (N + 7)`` cycles for ``R`` rows from row ``Rm`` to the last.
 The decoder must therefore return the DL-MAP's last byte within ``T - W``
 cycles of the deadline's start for the ring to keep pace, where ``T`` is the
 deadline. With 64 rectangles and a FUSC zone that runs from symbol 3 to
-symbol 255 (``R`` = 254), ``W`` is 254 x 71 = 18,034 cycles. Revision F also
-links the rectangles during the check, which adds at most ``N - 1`` cycles, so
-its ``W`` is at most 18,097 cycles. The allowance for this largest map is given
-below.
+symbol 255 (``R`` = 254), ``W`` is 254 x 71 = 18,034 cycles. Revision F
+checks two rows a pass and links the rectangles that start in them, so its
+``W`` is at most ``ceil(R / 2) (N + 10) + N - 4`` cycles, 9,458 cycles for this
+map (specification section 4.5), and its data pass never starts later than
+revision E's. The allowance for this largest map is given below.
 
 .. table:: DL-MAP allowance for the largest map
 
@@ -52,13 +53,13 @@ below.
    ==============  ================  ==========================
    A, B            25,344 cycles     25,344 cycles, no check
    C to E          25,344 cycles     7,310 cycles (59.3 us)
-   F               27,648 cycles     at least 9,551 cycles (71.1 us)
+   F               27,648 cycles     at least 18,190 cycles (135.3 us)
    ==============  ================  ==========================
 
 The check counts work rather than time, so it takes as many cycles at
 revision F's clock, and the allowance stays short of the 205.7 us of two
-symbol times. This shortfall comes from revision C and is not closed in
-revision F. A map that comes later but within ``T`` cycles is still
+symbol times. This shortfall comes from revision C, and revision F narrows it
+without closing it. A map that comes later but within ``T`` cycles is still
 extracted, and the equalizer may then be stalled while the ring is full. The
 check does not change the TIMEOUT bound. The decoder's HARQ budget may count
 on at most 8 cycles from the last gather address of a beat to the beat,
@@ -434,17 +435,19 @@ items below into account.
                                ``make revf-pins`` checks against revision D's
                                layout
    FCH and DL-MAP deadline     27,648 cycles, counted on the edges of section 1
-   DL-MAP allowance            At least 9,551 cycles (71.1 us) for the largest
-                               map, with revision C's shortfall carried over
+   DL-MAP allowance            At least 18,190 cycles (135.3 us) for the largest
+                               map, short of two symbol times (section 1)
    Zone IEs                    The AMC type is judged only in an AMC zone, so a
                                PUSC or FUSC zone IE with AMC type 0, as the
                                standard sets it, is taken where revisions A to
                                E abort the frame with cause FORMAT
-   Row step                    The next row's owner table is built from the
-                               rectangles that cross it, so the step from a row
-                               of one PUSC slot costs no cycle while at most four
-                               rectangles start in the next row, whatever the
-                               map's size (specification section 4.3)
+   Row step                    The step from one row to the next costs no cycle
+                               once the next row's columns are full, for every
+                               map (specification section 4.3), where revisions
+                               A to E lose cycles after a row of few slots
+   First data beat             No later than in revision E for every map, as
+                               the map check takes two rows a pass
+                               (specification section 4.5)
    Reset edges                 Each domain sees the other's reset at an edge of
                                its own clock, two edges after the reset falls,
                                and a status read returns the value before a
