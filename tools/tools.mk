@@ -38,6 +38,9 @@ RUN_PNR_LOG   = laypnr -exit -no_splash -threads $(THREADS) -log
 RUN_SIM       = poppy sim --threads $(THREADS) --timescale 1ns/1ps -nospecify +define+FUNCTIONAL
 SIM_MODELS    = $(KIT_SIM_MODELS)
 
+# The simulator reports a failed assertion on the log and exits with zero
+SIM_ASSERT_FAIL = concurrent assertion failed
+
 # ============================================================================
 # Four-state checks
 # ============================================================================
