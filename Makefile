@@ -677,6 +677,7 @@ REVF_MAKE   = $(MAKE) --no-print-directory BUILD=$(BUILD_F) DESIGN=$(DESIGN_F) L
 REVF_TARGETS := synth floorplan place_global place cts route final units-picture views equivalence \
                 check-placed check-floorplan early
 
+.PHONY: revf-stress
 .PHONY: revf-source revf revf-sim signoff-revf ci-signoff-revf revf-xprop revf-pins $(addprefix revf-,$(REVF_TARGETS))
 
 $(addprefix revf-,$(REVF_TARGETS)): revf-%: $(DESIGN_F)
@@ -687,6 +688,29 @@ revf: $(DESIGN_F)
 
 revf-sim: $(DESIGN_F)
 	$(call bench_runs,$(DESIGN_F),$(RTL_FILES_F),$(BUILD_F)/logs/sim)
+
+# Random dense maps on F's RTL, one frame set a seed, outside CI. The bench's
+# segments run is replaced by the stress case in a copy of the testbench, and
+# a run fails on an assertion, on a lost row step or on a map check whose
+# length differs from the model's.
+STRESS_SEEDS ?= 40
+STRESS_JOBS  ?= 4
+REVF_STRESS  := $(BUILD_F)/stress
+PERIOD_ARG_F  = +period_ns=$(shell python3 scripts/design.py period clk $(DESIGN_F))
+
+revf-stress: $(DESIGN_F)
+	@mkdir -p $(REVF_STRESS)/logs
+	cp revf/stress/dense_maps.svh $(REVF_STRESS)/
+	sed -e 's/^  `include "axi_reset_edge.svh"/&\n  `include "dense_maps.svh"/' -e 's/run_segments();/run_dense_maps();/' \
+	  $(SOURCE_F)/tb/pbex_tb.sv > $(REVF_STRESS)/pbex_tb.sv
+	@seq 1 $(STRESS_SEEDS) | xargs -P $(STRESS_JOBS) -I{} sh -c '\
+	  log=$(REVF_STRESS)/logs/seed_{}.log; \
+	  $(RUN_SIM) --top $(BENCH_TOP) -I $(REVF_STRESS) -I $(SOURCE_F)/tests/cases $(RTL_FILES_F) \
+	    $(SOURCE_F)/tb/pbex_model.sv $(REVF_STRESS)/pbex_tb.sv $(SIM_MODELS) +test=segments +seed={} \
+	    $(PERIOD_ARG_F) > $$log 2>&1; \
+	  if grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL\|$(SIM_ASSERT_FAIL)" $$log; then echo "seed {}: passed"; \
+	  else echo "seed {}: failed ($$log)"; fi' | sort -t' ' -k2 -n | tee $(REVF_STRESS)/summary.txt
+	@! grep -q failed $(REVF_STRESS)/summary.txt
 
 ci-signoff-revf: revf-source
 	signoff run signoff/pbex_revf.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_revf
@@ -840,7 +864,7 @@ python3 scripts/design.py plusargs $(1) | while read -r plusargs; do \
 	    $(2) $(shell python3 scripts/design.py bench_files $(1)) $(SIM_MODELS) \
 	    $$plusargs +period_ns=$$(python3 scripts/design.py period clk $(1)) > $$log 2>&1; \
 	  status=$$?; \
-	  if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $$log || grep -q "BENCH FAIL" $$log; then \
+	  if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $$log || grep -q "BENCH FAIL\|$(SIM_ASSERT_FAIL)" $$log; then \
 	    tail -20 $$log; echo "bench run failed: $$plusargs (exit code $$status, $$log)"; exit 1; \
 	  fi; \
 	  grep "^BENCH PASS\|FIGURE\|idle cycles" $$log | sed "s/^/$$plusargs: /"; \
