@@ -105,6 +105,10 @@ stage.
    20261222-revf2-lists       none      sign-off     +0.043     0          +0.065    n/a         n/a      679,260      ``20261222-revf2.rst``, section 2
    20261222-revf2-held        none      sign-off     -0.033     -0.15      +0.075    n/a         n/a      679,894      ``20261222-revf2.rst``, section 2
    20261222-revf2             86cc020   sign-off     +0.082     0          +0.075    n/a         0        679,897      ``20261222-revf2.rst``
+   20261223-revf3-tables      none      final        -0.122     not read   +0.076    n/a         n/a      701,619      ``20261223-revf3.rst``, section 2
+   20261223-revf3-queue       none      sign-off     +0.054     0          +0.077    n/a         n/a      656,970      ``20261223-revf3.rst``, section 2
+   20261223-revf3-plan        none      sign-off     +0.054     0          +0.089    n/a         n/a      657,050      ``20261223-revf3.rst``, section 2
+   20261223-revf3             403acf7   sign-off     +0.054     0          +0.089    n/a         0        657,047      ``20261223-revf3.rst``
    =========================  ========  ===========  =========  =========  ========  ==========  =======  ===========  =====================================
 
 Revision F is judged like revision B at its own periods. Run
@@ -128,6 +132,12 @@ input buffers of the ``eq_`` path held, whose TNS sums five column read
 endpoints. Run 20261222-revf2 rebuilt all six levels from a clean checkout,
 with revisions A to E equal to releases 2.1 and 3.0, and recorded
 ``runs/signoff.csv``.
+The revf3 runs laid out the RTL of revision F's row build in the work tree:
+the tables run with modulation and boost in the owner tables, judged by the
+flow's own report, the queue run with them in a queue, and the plan run
+without the planner's hold after a one-pass check. Run 20261223-revf3 rebuilt
+all six levels from a clean checkout, with revisions A to E equal to releases
+2.1 to 3.1, and recorded ``runs/signoff.csv``.
 
 Run 20261220-handoff wrote, read back and timed the hand-off views of both
 revisions of run 20261220-regions (``20261220-handoff.rst``).
