@@ -161,3 +161,7 @@ release sign-off at all six levels, with all six layouts equal to run
 Run 20261223-release5 built commit 658b540 from a fresh clone and passed the
 release sign-off at all six levels, with all six layouts equal to run
 20261222-revf2 (``20261223-release5.rst``).
+
+Run 20261223-release6 built commit ff18421 from a fresh clone and passed the
+release sign-off at all six levels, with all six layouts equal to run
+20261223-revf3 (``20261223-release6.rst``).

@@ -85,10 +85,13 @@ ends in SIGNOFF PASS, and the project's own checks (clock tree, utilization,
 hold buffers, four-state reset runs, scan shift through all eight chains,
 core reset recovery, spares, revision B's estimate on revision A, and F's pins
 against D's layout) pass on all six layouts. Revisions A to E are byte for
-byte the layouts of releases 2.1 to 3.1 and stay as released. Revision F's
-row build is new in this run's layout. Release 3.1 (commit 658b540) holds
-revision F with the owner-table build that this one replaces, and release
-3.0 (commit 696a77a) holds revision F as first released.
+byte the layouts of releases 2.1 to 3.1 and stay as released. Release 3.2
+(commit ff18421) holds revision F with its row build: a fresh clone of it
+passed the release sign-off at all six levels, with the same six layouts and
+every recorded figure found again (run 20261223-release6,
+`runs/20261223-release6.rst`). Release 3.1 (commit 658b540) holds revision F
+with the owner-table build that the row build replaces, and release 3.0
+(commit 696a77a) holds revision F as first released.
 
 Revision F runs revision E's function at 134.4 MHz with every transfer on
 E's cycle but the AXI takes and those that its three corrections change. It keeps D's die, macros, fences and pins, and
@@ -266,9 +269,9 @@ documents and run records.
 
 Release 3.0 is commit 696a77a. It adds revision F, the 134.4 MHz speed grade
 in revision D's die and pins, beside revisions A to E, which stay as released
-and rebuild byte for byte equal to release 2.1. Its figures are those above,
-from run 20261222-revf (code of commit c327705, with the bench case of commit
-2a047c3 added after it). In run 20261222-release4 a fresh clone of commit
+and rebuild byte for byte equal to release 2.1. Its revision F's figures are
+those of run 20261222-revf (code of commit c327705, with the bench case of
+commit 2a047c3 added after it; `runs/20261222-revf.rst`). In run 20261222-release4 a fresh clone of commit
 696a77a gave SIGNOFF PASS for `pbex` (30 checks), `pbex_revb` (31),
 `pbex_revc` (31), `pbex_revd` (30), `pbex_reve` (31) and `pbex_revf` (30)
 under `signoff run --release`, with lock and record passing, the same six
@@ -283,14 +286,31 @@ documents (run 20261222-revf2).
 
 Release 3.1 is commit 658b540. It replaces revision F with the corrected one
 beside revisions A to E, which stay as released and rebuild byte for byte
-equal to releases 2.1 and 3.0. Its figures are those above, from run
-20261222-revf2 (code of commit 86cc020). In run 20261223-release5 a fresh
+equal to releases 2.1 and 3.0. Its revision F's figures are those of run
+20261222-revf2 (code of commit 86cc020; `runs/20261222-revf2.rst`). In run 20261223-release5 a fresh
 clone of commit 658b540 gave SIGNOFF PASS for `pbex` (30 checks),
 `pbex_revb` (31), `pbex_revc` (31), `pbex_revd` (30), `pbex_reve` (31) and
 `pbex_revf` (30) under `signoff run --release`, with lock and record passing,
 the same six layouts as run 20261222-revf2 and every recorded figure found
 again, and the project's own checks passing on all six
 (`runs/20261223-release5.rst`). The early run's tool row for `pbex_revc`
+stays open (`signoff/pending`). The commits after it take in revision C's
+patch as locked, replace revision F's owner-table build with the row build,
+add its bench cases and the dense-map stress, and change documents (run
+20261223-revf3).
+
+## Release 3.2
+
+Release 3.2 is commit ff18421. It replaces revision F's owner-table build
+with the row build beside revisions A to E, which stay as released and
+rebuild byte for byte equal to releases 2.1 to 3.1. Its figures are those
+above, from run 20261223-revf3 (code of commit 403acf7). In run
+20261223-release6 a fresh clone of commit ff18421 gave SIGNOFF PASS for
+`pbex` (30 checks), `pbex_revb` (31), `pbex_revc` (31), `pbex_revd` (30),
+`pbex_reve` (31) and `pbex_revf` (30) under `signoff run --release`, with
+lock and record passing, the same six layouts as run 20261223-revf3 and every
+recorded figure found again, and the project's own checks passing on all six
+(`runs/20261223-release6.rst`). The early run's tool row for `pbex_revc`
 stays open (`signoff/pending`). The commits after it change only documents
 and run records.
 
