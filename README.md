@@ -43,7 +43,8 @@ Revisions A to E came out byte for byte equal to the layouts of releases 2.1
 to 3.1, and their figures are those of release 2.1. (o) marks the project's
 own scripts. Placed cells include the scan flops, the clock trees, hold and
 port buffers and the tie cells. Every figure meets its target. The commits
-after 403acf7 change only documents and run records.
+after 403acf7 change only documents, one sentence of F's specification in
+F's patch among them, and run records.
 
 | Target | Limit (A; others where they differ) | Revision A | Revision B | Revision C | Revision D | Revision E | Revision F | Source |
 |---|---|---|---|---|---|---|---|---|
