@@ -828,8 +828,12 @@ claims join ``remaining`` while its first slots are gathered.
   ``next_mask`` and ``pair_mask`` and into owner tables 0 and 1, where the
   entry under a rectangle's last subchannel marks that it starts in the row.
   After the pass its starters are linked in order of row and subchannel, one
-  write a cycle, through the walker's two-stage lowest-slot lookup, which is
-  idle during the check. The first starter of the map is held as the head.
+  write a cycle, through the walker's two-stage lowest-slot lookup, which the
+  walker leaves idle once the last map row has no slot left to take. The first
+  starter of the map is held as the head. The check's first row is built in
+  ``next_row`` and ``next_mask``, so the check starts only once the walker has
+  taken the last map row from there, also when the DL-MAP is taken while that
+  row still waits for its columns.
 * A data row's build keeps the head of each list. The word that arrives is
   claimed at once when it is the lowest, and otherwise the lowest is read
   again, so a claim takes three to six cycles against at least 24 cycles a
@@ -847,11 +851,14 @@ claims join ``remaining`` while its first slots are gathered.
 
 The assertions ``a_build_ahead`` (a row's claims are all in before its last
 slot ends), ``a_row_no_gap``, ``a_slot_no_gap``, ``a_table_apart`` (a row is
-built only in the table that the walked row does not use), ``a_merge_hits`` and
-``a_queue_ready`` are checked in every bench run. The bench's row-step cases
-time the step from a one-slot row into rows of up to 30 PUSC and 16 FUSC
-starters, in any DL-MAP order, and its data-start cases bound the first data
-beat after the DL-MAP by revision E's timing. The reference model gives the
+built only in the table that the walked row does not use), ``a_merge_hits``,
+``a_queue_ready`` and ``a_map_row_kept`` (a row of the FCH or DL-MAP pass stays
+as loaded until the walker takes it) are checked in every bench run. The
+bench's row-step cases time the step from a one-slot row into rows of up to 30
+PUSC and 16 FUSC starters, in any DL-MAP order, its data-start cases bound the
+first data beat after the DL-MAP by revision E's timing, and its early DL-MAP
+cases take the DL-MAP before the map pass has ended and expect every map slot
+before the data pass. The reference model gives the
 check's cycles exactly (``check_time``), and the largest-map case of the
 format run holds the RTL to it.
 
