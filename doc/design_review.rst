@@ -270,18 +270,18 @@ in a run record or in this table.
      - Detailed routing ends with no violation. The trials and the fences' cost are in section 3 of the run record "Run 20261221-revd: revision D and the four-level build". Its section 10 (Demappers by region) finds 97,183 um2 of the unfenced demappers in the channels and 79,699 um2 east of the lane select, whose 158 mm of lane data and LLR nets cross the channel mouths twice. Revision E, a metal-only ECO, keeps this placement, and so does revision F. In F's lanes region trial the channels emptied, 64 to 73 read capture registers stood more than 100 um from their macros (18 to 22 in D's floorplan), and the gates of ``eq_ready`` moved 490 to 730 um from the west edge (run record "Run 20261222-revf-layout: revision F's floorplan, clock tree and closure", section 2)
    * - W-15
      - In revision F four of 30 drawn mutants and one of 20 control mutants survive, none of which a port can show. The FCH mask's bit 42 inverted in the starter set of the check: row 0 is a PUSC row, whose rectangles the parser keeps below subchannel 30. ``running && map_checked`` held at 1 in the merge's state: the merge is cleared at the edge after either falls, and in that cycle every read, write and claim is gated by ``running``. Bit 0 of the next list's first subchannel inverted while the merge is idle: the field is read only after a continuing rectangle has written it. The queue's count reset to 2: the count only bounds how far the build runs ahead, and two queued rectangles already keep every row step free, as the row-step cases and the dense-map stress show. The control survivor is ``s_axi_arvalid`` held at 1 in the read take term of the AXI registers (``read_ready && s_axi_arvalid``): the read ready rises only after ``s_axi_arvalid`` was seen high, and the AXI rule keeps a valid high until its transfer
-     - Sign-off's mutant check passes with 26 of 30 and 19 of 20 caught (run 20261223-revf3). A test of the AXI survivor would need a source that breaks the AXI rule. Release 3.1's survivors, the owner-table reset of D and E and the planner's FCH step of C to E, are not among this draw's survivors
+     - Sign-off's mutant check passes with 26 of 30 and 19 of 20 caught, with the same survivors in runs 20261223-revf3 and 20261223-revf4. A test of the AXI survivor would need a source that breaks the AXI rule. Release 3.1's survivors, the owner-table reset of D and E and the planner's FCH step of C to E, are not among this draw's survivors
    * - W-16
-     - Revision F's core tree has 0.590 ns of skew over all sinks at the slow corner against the 0.6 ns limit, where the registers alone have 0.277 ns (run 20261223-revf3; 0.510 and 0.275 ns in release 3.1, 0.519 and 0.276 ns in release 3.0). The column macros' lead spends the difference. Routing moves the latest registers up to 0.2 ns later than the tree's estimate, and on the first layout of release 3.1's RTL the skew reached 0.653 ns. In run 20261223-revf3 the earliest sink, the macro of column 0 bank 1, stays 0.045 ns under the routed repair's floor on the flow's extraction, because its lead buffer is already the slowest of the list (``sg13g2_buf_4``)
-     - The lead is bounded at 0.45 ns under the latest register at the tree, and on extracted wires the buffer over the latest registers is sized up and each lead buffer sized again within 0.55 ns (column reads +0.155 ns in run 20261223-revf3). The clock-tree check prints the skew over all sinks and over the registers alone, and fails above 0.6 ns, which leaves 0.010 ns
+     - Revision F's core tree has 0.405 ns of skew over all sinks at the slow corner against the 0.6 ns limit, where the registers alone have 0.334 ns (run 20261223-revf4; 0.590 and 0.277 ns in release 3.2, 0.510 and 0.275 ns in release 3.1, 0.519 and 0.276 ns in release 3.0). The column macros' lead spends the difference. Routing moves the latest registers up to 0.2 ns later than the tree's estimate, and on the first layout of release 3.1's RTL the skew reached 0.653 ns. In release 3.2's layout (run 20261223-revf3) the earliest sink, the macro of column 0 bank 1, stayed 0.045 ns under the routed repair's floor on the flow's extraction, because its lead buffer was already the slowest of the list (``sg13g2_buf_4``); the skew thus follows the placement draw
+     - The lead is bounded at 0.45 ns under the latest register at the tree, and on extracted wires the buffer over the latest registers is sized up and each lead buffer sized again within 0.55 ns (column reads +0.117 ns in run 20261223-revf4). The clock-tree check prints the skew over all sinks and over the registers alone, and fails above 0.6 ns, which leaves 0.195 ns in run 20261223-revf4
    * - W-17
-     - Revision F's port-to-port path from the ``eq_`` flags to ``eq_ready`` keeps +0.054 ns of its 0.790 ns at sign-off extraction (from ``eq_frame_start``; +0.074 ns from ``eq_symbol_start`` and +0.123 ns from ``eq_valid``, run 20261223-revf3; +0.082 ns in release 3.1 and +0.132 ns in release 3.0). The corrected RTL's synthesis gives an ``sg13g2_a221oi_1`` on it. One delay cell from hold repair on it, about 0.3 ns at the slow corner, makes it fail
+     - Revision F's port-to-port path from the ``eq_`` flags to ``eq_ready`` keeps +0.110 ns of its 0.790 ns at sign-off extraction (from ``eq_symbol_start``; +0.125 ns from ``eq_frame_start`` and +0.126 ns from ``eq_valid``, run 20261223-revf4; +0.054 ns in release 3.2, +0.082 ns in release 3.1 and +0.132 ns in release 3.0). The corrected RTL's synthesis gives an ``sg13g2_a221oi_1`` on it. One delay cell from hold repair on it, about 0.3 ns at the slow corner, makes it fail
      - The flow holds the gates, the input buffers and their nets from the inputs and registers to ``eq_ready`` after setup repair, so hold repair leaves the path alone. Section 4 of the run record "Run 20261222-revf-layout: revision F's floorplan, clock tree and closure" and section 2 of "Run 20261222-revf2: revision F's corrections, six levels" give the failing forms
    * - W-20
      - In revision F the registers that the other domain reads have no asynchronous reset and keep their values until the edge after the reset's copy falls. An event of the cycle in which ``rst_n`` falls is taken from logic that the reset is clearing, so that edge may or may not count it before the registers clear
      - Stated in specification section 10.2 as a read returning the value before the reset or zero. No simulation without cell delays can show it
    * - W-18
-     - Revision F's sequencer, register to register, kept +0.069 ns at sign-off extraction on the layout of commit e9d9ca6 and +0.629 ns on run 20261222-revf's, with +0.503 ns on the first layout of F's RTL, so its margin follows the placement draw rather than one path. On run 20261223-revf3's layout of the row build's RTL its registers keep +0.372 ns (from ``map_checked`` to the burst table's address register)
+     - Revision F's sequencer, register to register, kept +0.069 ns at sign-off extraction on the layout of commit e9d9ca6 and +0.629 ns on run 20261222-revf's, with +0.503 ns on the first layout of F's RTL, so its margin follows the placement draw rather than one path. On run 20261223-revf3's layout of the row build's RTL its registers kept +0.372 ns (from ``map_checked`` to the burst table's address register), and on run 20261223-revf4's +0.412 ns (from ``remaining`` to ``next_mask``)
      - Met at sign-off. Each layout of F is judged by sign-off's setup slack, and section 5 of the run record "Run 20261222-revf-layout: revision F's floorplan, clock tree and closure" gives the class figures
 
 6. Review of revision C

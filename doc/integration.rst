@@ -152,10 +152,10 @@ limit.
 
 Revision F clocks each column macro ahead of its capture registers, because
 at 7.4404 ns the macros' access time leaves the read paths no room otherwise.
-Revision F's core tree then has 0.590 ns of skew over all sinks, macros
-included, at the slow corner and 0.277 ns at the fast corner, against 0.277
-and 0.128 ns over the registers alone. Its insertion delay is 1.911 and 0.823
-ns (run 20261223-revf3). A chip that balances its clocks to revision F's Liberty views must
+Revision F's core tree then has 0.405 ns of skew over all sinks, macros
+included, at the slow corner and 0.210 ns at the fast corner, against 0.334
+ns over the registers alone at the slow corner. Its insertion delay is 1.833
+and 0.822 ns (run 20261223-revf4). A chip that balances its clocks to revision F's Liberty views must
 take the latency that those views give, since the registers' mean does not
 describe the macros.
 
@@ -462,7 +462,7 @@ items below into account.
                                ``eq_symbol_start``. The ring's terms are
                                registered, and two cells stand between the flags
                                and the port
-   Column macros' clocks       Ahead of their capture registers, 0.590 ns of
+   Column macros' clocks       Ahead of their capture registers, 0.405 ns of
                                skew over all sinks at the slow corner (section 4)
    Registers without reset     2,587 bits, 135 more than revision D (the
                                demapper's 16 side bits, the 4 flops of the reset
@@ -475,18 +475,18 @@ items below into account.
    ==========================  ====================================================
 
 The power is sign-off's figure at the typical corner over the workload run
-of run 20261223-revf3. Of revision F's 43.90 mW the macros take 19.32 mW,
-the sequential cells 11.88 mW, the clock network 5.89 mW and the
-combinational cells 6.80 mW. The 9% shorter period accounts for most of the
+of run 20261223-revf4. Of revision F's 43.86 mW the macros take 19.32 mW,
+the sequential cells 11.91 mW, the clock network 6.06 mW and the
+combinational cells 6.58 mW. The 9% shorter period accounts for most of the
 difference from revision D.
 
 Revision F keeps revision E's arc from ``eq_valid`` to ``eq_ready``, so it can
 replace revision D only where the chip's timing finds no path from
 ``eq_ready`` back to ``eq_valid``, as for revision E. The chip's timing of the
 ``eq_`` ports must be run with revision F's views. With the specification's
-budgets of 3.2 ns each way, the ports' paths keep 54 ps at the slow corner
-from ``eq_frame_start``, 74 ps from ``eq_symbol_start`` and 123 ps from
-``eq_valid`` (sign-off extraction of run 20261223-revf3's layout).
+budgets of 3.2 ns each way, the ports' paths keep 125 ps at the slow corner
+from ``eq_frame_start``, 110 ps from ``eq_symbol_start`` and 126 ps from
+``eq_valid`` (sign-off extraction of run 20261223-revf4's layout).
 
 Software and registers follow revision E, with the AXI take edges of
 section 3. Scan patterns must be generated for revision F's own chains.

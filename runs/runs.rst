@@ -109,6 +109,8 @@ stage.
    20261223-revf3-queue       none      sign-off     +0.054     0          +0.077    n/a         n/a      656,970      ``20261223-revf3.rst``, section 2
    20261223-revf3-plan        none      sign-off     +0.054     0          +0.089    n/a         n/a      657,050      ``20261223-revf3.rst``, section 2
    20261223-revf3             403acf7   sign-off     +0.054     0          +0.089    n/a         0        657,047      ``20261223-revf3.rst``
+   20261223-revf4-work        none      sign-off     +0.110     0          +0.073    n/a         n/a      658,856      ``20261223-revf4.rst``, section 3
+   20261223-revf4             ebf361f   sign-off     +0.110     0          +0.073    n/a         0        658,856      ``20261223-revf4.rst``
    =========================  ========  ===========  =========  =========  ========  ==========  =======  ===========  =====================================
 
 Revision F is judged like revision B at its own periods. Run
@@ -138,6 +140,11 @@ flow's own report, the queue run with them in a queue, and the plan run
 without the planner's hold after a one-pass check. Run 20261223-revf3 rebuilt
 all six levels from a clean checkout, with revisions A to E equal to releases
 2.1 to 3.1, and recorded ``runs/signoff.csv``.
+Run 20261223-revf4-work laid out the RTL of revision F's mended map check in
+the work tree, timed by ``signoff run --only slack,electrical``. Run
+20261223-revf4 rebuilt all six levels from a clean checkout, with revisions A
+to E equal to releases 2.1 to 3.2 and F's DEF equal to the work tree's, and
+recorded ``runs/signoff.csv``.
 
 Run 20261220-handoff wrote, read back and timed the hand-off views of both
 revisions of run 20261220-regions (``20261220-handoff.rst``).

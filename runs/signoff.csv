@@ -72,16 +72,16 @@ pbex_reve,synth_cells,32857
 pbex_reve,timed_endpoints,28164
 pbex_reve,wire_length_um,3.47949e+06
 pbex_revf,bench_drain_cycles,720
-pbex_revf,cell_area_um2,657047
+pbex_revf,cell_area_um2,658856
 pbex_revf,core_area_um2,3.09612e+06
 pbex_revf,die_area_um2,3.1751e+06
-pbex_revf,excepted_endpoints,50
+pbex_revf,excepted_endpoints,52
 pbex_revf,exceptions,12
-pbex_revf,hold_slack_ns,0.089348
+pbex_revf,hold_slack_ns,0.072551
 pbex_revf,max_delays_ns,7.4404
 pbex_revf,period_ns,7.4404
-pbex_revf,power_mw,43.898
-pbex_revf,setup_slack_ns,0.053531
-pbex_revf,synth_cells,32716
-pbex_revf,timed_endpoints,26647
-pbex_revf,wire_length_um,3.43309e+06
+pbex_revf,power_mw,43.8617
+pbex_revf,setup_slack_ns,0.109915
+pbex_revf,synth_cells,32908
+pbex_revf,timed_endpoints,26648
+pbex_revf,wire_length_um,3.35776e+06

@@ -25,7 +25,7 @@ subchannel, so that no row step costs a cycle once the next row's columns are
 full, and passes each domain's reset to the other through two flops of its own
 clock.
 
-![Routed layout of revision F, run 20261223-revf3](runs/20261223-revf3/layout.png)
+![Routed layout of revision F, run 20261223-revf4](runs/20261223-revf4/layout.png)
 
 The picture shows revision F: the eight column SRAMs in two macro columns and
 four rows in the west and centre, the burst table in the north-east corner,
@@ -36,60 +36,60 @@ run along the two channels. Revision D's and E's layouts look the same
 
 ## Targets and results
 
-The figures below come from run 20261223-revf3: one `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit 403acf7, which rebuilt
-all six revisions and recorded `runs/signoff.csv` (`runs/20261223-revf3.rst`).
+The figures below come from run 20261223-revf4: one `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit ebf361f, which rebuilt
+all six revisions and recorded `runs/signoff.csv` (`runs/20261223-revf4.rst`).
 Revisions A to E came out byte for byte equal to the layouts of releases 2.1
-to 3.1, and their figures are those of release 2.1. (o) marks the project's
+to 3.2, and their figures are those of release 2.1. (o) marks the project's
 own scripts. Placed cells include the scan flops, the clock trees, hold and
 port buffers and the tie cells. Every figure meets its target. The commits
-after 403acf7 change only documents, one sentence of F's specification in
-F's patch among them, and run records.
+after ebf361f change only documents and run records.
 
 | Target | Limit (A; others where they differ) | Revision A | Revision B | Revision C | Revision D | Revision E | Revision F | Source |
 |---|---|---|---|---|---|---|---|---|
-| Core clock, setup | 123.2 MHz (8.1169 ns); F 134.4 MHz (7.4404 ns); 250 ps uncertainty | WNS +0.431 ns | WNS +0.431 ns | WNS +0.431 ns | WNS +0.410 ns | WNS +0.037 ns | WNS +0.054 ns at 134.4 MHz | sign-off slack |
+| Core clock, setup | 123.2 MHz (8.1169 ns); F 134.4 MHz (7.4404 ns); 250 ps uncertainty | WNS +0.431 ns | WNS +0.431 ns | WNS +0.431 ns | WNS +0.410 ns | WNS +0.037 ns | WNS +0.110 ns at 134.4 MHz | sign-off slack |
 | AXI clock | 61.6 MHz; F 67.2 MHz; synchronous 2:1 | met | met | met | met | met | met at 67.2 MHz | sign-off slack |
-| Hold | 40 ps; B to F 60 ps uncertainty, both corners | WNS +0.039 ns | WNS +0.019 ns | WNS +0.052 ns | WNS +0.054 ns | WNS +0.054 ns | WNS +0.089 ns | sign-off slack |
-| Max transition | 1.5 ns; B to F 1.0 ns | met | met, worst 0.785 ns | met, worst 0.785 ns | met | met, worst 0.943 ns | met, worst 0.494 ns of 0.595 ns at a macro clock pin | sign-off electrical |
-| Core insertion delay (o) | 2.7 ns | 2.315 ns slow, 1.006 ns fast | 2.315 ns slow, 1.006 ns fast | 2.319 ns slow, 1.008 ns fast | 1.981 ns slow, 0.837 ns fast | 1.981 ns slow, 0.837 ns fast | 1.911 ns slow, 0.823 ns fast | `make clock-tree` |
-| Core skew (o) | 0.6 ns | 0.502 ns slow, 0.266 ns fast | 0.497 ns slow, 0.268 ns fast | 0.500 ns slow, 0.269 ns fast | 0.472 ns slow, 0.221 ns fast | 0.472 ns slow, 0.221 ns fast | 0.590 ns slow, 0.277 ns fast, macros included | `make clock-tree` |
-| Port delays | eq 3.2, map 4.1, llr 4.1, AXI 7.3 ns | met | met | met | met | met, `eq_symbol_start` to `eq_ready` +0.037 ns | met, `eq_frame_start` to `eq_ready` +0.054 ns | sign-off slack, sdc |
-| Hold-buffer area (o) | under 10% of cell area | 0.84% | 0.85% | 0.85% | 0.82% | 0.82% | 0.57% | `make hold-buffers` |
+| Hold | 40 ps; B to F 60 ps uncertainty, both corners | WNS +0.039 ns | WNS +0.019 ns | WNS +0.052 ns | WNS +0.054 ns | WNS +0.054 ns | WNS +0.073 ns | sign-off slack |
+| Max transition | 1.5 ns; B to F 1.0 ns | met | met, worst 0.785 ns | met, worst 0.785 ns | met | met, worst 0.943 ns | met, worst 0.758 ns of 1.0 ns at a spare flop's reset pin | sign-off electrical |
+| Core insertion delay (o) | 2.7 ns | 2.315 ns slow, 1.006 ns fast | 2.315 ns slow, 1.006 ns fast | 2.319 ns slow, 1.008 ns fast | 1.981 ns slow, 0.837 ns fast | 1.981 ns slow, 0.837 ns fast | 1.833 ns slow, 0.822 ns fast | `make clock-tree` |
+| Core skew (o) | 0.6 ns | 0.502 ns slow, 0.266 ns fast | 0.497 ns slow, 0.268 ns fast | 0.500 ns slow, 0.269 ns fast | 0.472 ns slow, 0.221 ns fast | 0.472 ns slow, 0.221 ns fast | 0.405 ns slow, 0.210 ns fast, macros included | `make clock-tree` |
+| Port delays | eq 3.2, map 4.1, llr 4.1, AXI 7.3 ns | met | met | met | met | met, `eq_symbol_start` to `eq_ready` +0.037 ns | met, `eq_symbol_start` to `eq_ready` +0.110 ns | sign-off slack, sdc |
+| Hold-buffer area (o) | under 10% of cell area | 0.84% | 0.85% | 0.85% | 0.82% | 0.82% | 0.86% | `make hold-buffers` |
 | Die | A 1.6:1; D to F at most 3,200,000 um2 at 1.6:1 | 3,764,673 um2 | same | same | 3,175,097 um2 | 3,175,097 um2 | 3,175,097 um2, D's pins | sign-off goal |
-| Utilization (o) | 53%; D to F 62% | 53.00% | 53.04% | 53.13% | 62.09% | 62.09% | 61.64% | `make utilization` |
+| Utilization (o) | 53%; D to F 62% | 53.00% | 53.04% | 53.13% | 62.09% | 62.09% | 61.70% | `make utilization` |
 | Core aspect (o) | 1.6:1 | 1.601:1 | 1.601:1 | 1.601:1 | 1.600:1 | 1.600:1 | 1.600:1 | `make utilization` |
-| Standard-cell area | D, E at most 680,000 um2; F 690,000 um2 | 698,199 um2 | 699,965 um2 | 703,216 um2 | 671,132 um2 | 671,132 um2 | 657,047 um2 | sign-off goal |
-| Core reset recovery (o) | D to F at least 2 ns, slow corner | +1.086 ns | not measured | not measured | +4.926 ns | +4.926 ns | +4.411 ns | `make reset-tree` |
-| Spares (o) | D, F about 1% of cells, every region; E keeps D's targets on the free ones | none | none | none | 408 cells (1.00%), 24 places | 1 used, 407 free (0.99%), 24 places | 408 cells (1.00%), 24 places | `make spares` |
-| Static IR drop | 3% a rail | 0.165% (1.98 mV) | 0.164% | 0.164% | 0.226% (2.71 mV) | 0.226% (2.71 mV) | 0.189% (2.27 mV) | sign-off ir |
+| Standard-cell area | D, E at most 680,000 um2; F 690,000 um2 | 698,199 um2 | 699,965 um2 | 703,216 um2 | 671,132 um2 | 671,132 um2 | 658,856 um2 | sign-off goal |
+| Core reset recovery (o) | D to F at least 2 ns, slow corner | +1.086 ns | not measured | not measured | +4.926 ns | +4.926 ns | +4.371 ns | `make reset-tree` |
+| Spares (o) | D, F about 1% of cells, every region; E keeps D's targets on the free ones | none | none | none | 408 cells (1.00%), 24 places | 1 used, 407 free (0.99%), 24 places | 408 cells (0.99%), 24 places | `make spares` |
+| Static IR drop | 3% a rail | 0.165% (1.98 mV) | 0.164% | 0.164% | 0.226% (2.71 mV) | 0.226% (2.71 mV) | 0.244% (2.92 mV) | sign-off ir |
 | ECO edits | B at most 3%; C at most 1.0%; E no cell, at most 7 nets rerouted, Via3 and up unchanged | n/a | 1.15% | 0.87% | n/a | 0 cells, 7 nets, 5 masks (Metal1 to Metal3, Via1, Via2) | n/a | sign-off frozen, goal; `make reve-masks` |
 | Throughput | two PUSC columns in 720 cycles | 720 cycles | same RTL | 720 cycles | 720 cycles | 720 cycles | 720 cycles | bench `drain_cycles` |
 | Gather latency | 8 cycles | 7 cycles | same RTL | 7 cycles | 7 cycles | 7 cycles | 7 cycles | RTL assertion, every bench run |
 | Mutants | 85% caught | 26 of 30 | same bench | 26 of 30 | 28 of 30 | 28 of 30 | 26 of 30 | sign-off mutants |
 | `eq_ready` known after reset (o) | four-state run, RTL and routed netlist | RTL only | RTL only | RTL only | RTL only | RTL and netlist | RTL and netlist | `make xprop`, `make xprop-netlist` |
-| Cells | about 31,000 placed | 41,816 placed, 33,110 synthesized | 41,892 placed | 42,259 placed, 33,128 synthesized | 40,995 placed, 32,816 synthesized | 40,995 placed (D's), 32,857 synthesized | 40,828 placed, 32,716 synthesized | sign-off size |
+| Cells | about 31,000 placed | 41,816 placed, 33,110 synthesized | 41,892 placed | 42,259 placed, 33,128 synthesized | 40,995 placed, 32,816 synthesized | 40,995 placed (D's), 32,857 synthesized | 41,072 placed, 32,908 synthesized | sign-off size |
 | DRC, LVS | clean | 0 markers, passed | 0 markers, passed | 0 markers, passed | 0 markers, passed | 0 markers, passed | 0 markers, passed | sign-off drc, lvs |
-| Power at the workload | reported, typical corner | 39.64 mW | 39.68 mW | 39.71 mW | 38.40 mW | 38.40 mW | 43.90 mW | sign-off power |
+| Power at the workload | reported, typical corner | 39.64 mW | 39.68 mW | 39.71 mW | 38.40 mW | 38.40 mW | 43.86 mW | sign-off power |
 | Pins (o) | F at D's positions | n/a | n/a | n/a | n/a | n/a | 364 of 364 | `make revf-pins` |
 
 Timing and IR summaries, written by `make summaries`, stand in
-`runs/20261223-revf3/` for revision F, in `runs/20261221-reve2/` for revision E, in `runs/20261221-revd/` for revision D,
+`runs/20261223-revf4/` for revision F, in `runs/20261221-reve2/` for revision E, in `runs/20261221-revd/` for revision D,
 in `runs/20261221-revc/` for revision C and in `runs/20261220-regions/` and
 `runs/20261220-regions-revb/` for revisions A and B, whose layouts are the
 same.
 
 ## Status
 
-Signed off: in run 20261223-revf3 the whole sign-off of all six revisions
+Signed off: in run 20261223-revf4 the whole sign-off of all six revisions
 ends in SIGNOFF PASS, and the project's own checks (clock tree, utilization,
 hold buffers, four-state reset runs, scan shift through all eight chains,
 core reset recovery, spares, revision B's estimate on revision A, and F's pins
 against D's layout) pass on all six layouts. Revisions A to E are byte for
-byte the layouts of releases 2.1 to 3.1 and stay as released. Release 3.2
-(commit ff18421) holds revision F with its row build: a fresh clone of it
-passed the release sign-off at all six levels, with the same six layouts and
-every recorded figure found again (run 20261223-release6,
+byte the layouts of releases 2.1 to 3.2 and stay as released. Release 3.3,
+the commit that records run 20261223-revf4, holds revision F with the map
+check that waits for the last map row; its release sign-off follows in a run
+of its own. Release 3.2 (commit ff18421) holds revision F with the row build
+whose check could take the last map row's place (run 20261223-release6,
 `runs/20261223-release6.rst`). Release 3.1 (commit 658b540) holds revision F
 with the owner-table build that the row build replaces, and release 3.0
 (commit 696a77a) holds revision F as first released.
@@ -105,7 +105,9 @@ only in an AMC zone. The map check takes two rows a pass and links each row's
 starting rectangles in order of subchannel in spare bits of the burst table,
 and each data row's build merges them with the rectangles that continue into
 it, so the walker takes a row with its first claim and no row step costs a
-cycle once the next row's columns are full. The data pass starts no later
+cycle once the next row's columns are full. The check starts once the last
+map row has been taken for gathering, so a DL-MAP taken while that row waits
+for its columns leaves every map slot to the DL-MAP pass. The data pass starts no later
 than in release 3.0 for every map, and modulation and boost travel in a queue
 in walk order, which keeps the owner tables small.
 Each domain's reset reaches the other through two flops of its own clock, and
@@ -118,16 +120,17 @@ at 7.4404 ns, with F's patch moving its AXI-reset points to F's reset edge and
 mending the model's zone check, and with F's cases: deadlines at 27,648 cycles, the AXI
 take edges, a sweep of the demapper's decision points, AMC types, row steps
 with up to 64 rectangles, row steps into rows of up to 30 starting
-rectangles, the first data beat after the DL-MAP and the edge at which the
-core sees an AXI reset, the last five seen to fail on release 3.0's or 3.1's
-RTL. `make revf-stress` runs random dense maps on F's RTL against the row
+rectangles, the first data beat after the DL-MAP, the edge at which the
+core sees an AXI reset and DL-MAPs taken before the map pass has ended, the
+last six seen to fail on release 3.0's, 3.1's or 3.2's RTL. `make revf-stress` runs random dense maps on F's RTL against the row
 step and the model's check time (outside CI). F's hand-off views read
 back 12 of 12 items with the arcs into `eq_ready` present, and its Liberty
-views agree with flat timing within 24 ps. Revision D's layout timed
+views agree with flat timing within 37 ps. Revision D's layout timed
 at F's clocks, the first layout trials, the record runs of releases 3.0 and
 3.1 and this run are in `runs/20261222-revf-on-revd.rst`,
 `runs/20261222-revf-layout.rst`, `runs/20261222-revf.rst`,
-`runs/20261222-revf2.rst` and `runs/20261223-revf3.rst`.
+`runs/20261222-revf2.rst`, `runs/20261223-revf3.rst` and
+`runs/20261223-revf4.rst`.
 
 Revisions A to E keep the three faults that F mends: a PUSC or FUSC zone IE
 with AMC type 0 aborts the frame with cause FORMAT, a row shorter than `N + 8`
@@ -137,13 +140,12 @@ asynchronously into its data logic.
 
 Open, and listed in `doc/design_review.rst` sections 5 to 10:
 
-* Revision F's thinnest margins are the skew over all sinks (0.590 ns
-  against 0.6 ns, which the column macros' lead spends; one macro's lead
-  buffer is already the slowest that the routed repair may choose), the
-  port-to-port path from the `eq_` flags to `eq_ready` (+0.054 ns of its
-  0.790 ns, from `eq_frame_start`) and the column read paths (+0.155 ns). A
-  hold delay cell on the `eq_` path would make it fail, which the flow
-  prevents (W-16, W-17).
+* Revision F's thinnest margins are the port-to-port path from the `eq_`
+  flags to `eq_ready` (+0.110 ns of its 0.790 ns, from `eq_symbol_start`),
+  the column read paths (+0.117 ns) and the skew over all sinks (0.405 ns
+  against 0.6 ns, which the column macros' lead spends and which reached
+  0.590 ns in release 3.2's layout). A hold delay cell on the `eq_` path would
+  make it fail, which the flow prevents (W-16, W-17).
 * In revision F the registers that the other domain reads keep their values
   until the edge after the reset's copy falls, and an event in the cycle in
   which `rst_n` falls may or may not be counted before they clear (W-20).
@@ -312,8 +314,17 @@ above, from run 20261223-revf3 (code of commit 403acf7). In run
 lock and record passing, the same six layouts as run 20261223-revf3 and every
 recorded figure found again, and the project's own checks passing on all six
 (`runs/20261223-release6.rst`). The early run's tool row for `pbex_revc`
-stays open (`signoff/pending`). The commits after it change only documents
-and run records.
+stays open (`signoff/pending`). The commits after it make revision F's map
+check wait for the last map row (run 20261223-revf4).
+
+## Release 3.3
+
+Release 3.3 is the commit that records run 20261223-revf4. It mends revision
+F's map check, which could take the last map row's place when the DL-MAP came
+before that row's columns were full, beside revisions A to E, which stay as
+released and rebuild byte for byte equal to releases 2.1 to 3.2. Its figures
+are those above, from run 20261223-revf4 (code of commit ebf361f). Its
+release sign-off runs from a fresh clone of that commit.
 
 ## RTL freeze
 
