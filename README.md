@@ -211,8 +211,8 @@ Open, and listed in `doc/design_review.rst` sections 5 to 10:
   Tried again with signoff 1.6d (`make early-revc`) before run 20261221-reve2,
   in the CI runs of commits e9d9ca6 and 2a047c3, twice on 2026-12-22 on
   commit 696a77a, once more on commit 0ce9188 on a replaced machine, in a
-  CI run of commit 86cc020 and in a CI run of commit 403acf7 on another
-  replaced machine, with the same result. The early runs of `pbex`, `pbex_revd`, `pbex_reve` and
+  CI run of commit 86cc020, in a CI run of commit 403acf7 on another
+  replaced machine and in a CI run of commit f397030, with the same result. The early runs of `pbex`, `pbex_revd`, `pbex_reve` and
   `pbex_revf` on their layouts read the same constraints with the chains
   stitched and pass, and the whole run of `pbex_revc` passes its exceptions
   check.
