@@ -172,3 +172,7 @@ release sign-off at all six levels, with all six layouts equal to run
 Run 20261223-release6 built commit ff18421 from a fresh clone and passed the
 release sign-off at all six levels, with all six layouts equal to run
 20261223-revf3 (``20261223-release6.rst``).
+
+Run 20261223-release7 built commit f397030 from a fresh clone and passed the
+release sign-off at all six levels, with all six layouts equal to run
+20261223-revf4 (``20261223-release7.rst``).

@@ -85,10 +85,11 @@ ends in SIGNOFF PASS, and the project's own checks (clock tree, utilization,
 hold buffers, four-state reset runs, scan shift through all eight chains,
 core reset recovery, spares, revision B's estimate on revision A, and F's pins
 against D's layout) pass on all six layouts. Revisions A to E are byte for
-byte the layouts of releases 2.1 to 3.2 and stay as released. Release 3.3,
-the commit that records run 20261223-revf4, holds revision F with the map
-check that waits for the last map row; its release sign-off follows in a run
-of its own. Release 3.2 (commit ff18421) holds revision F with the row build
+byte the layouts of releases 2.1 to 3.2 and stay as released. Release 3.3
+(commit f397030) holds revision F with the map check that waits for the last
+map row: a fresh clone of it passed the release sign-off at all six levels,
+with the same six layouts and every recorded figure found again (run
+20261223-release7, `runs/20261223-release7.rst`). Release 3.2 (commit ff18421) holds revision F with the row build
 whose check could take the last map row's place (run 20261223-release6,
 `runs/20261223-release6.rst`). Release 3.1 (commit 658b540) holds revision F
 with the owner-table build that the row build replaces, and release 3.0
@@ -319,12 +320,19 @@ check wait for the last map row (run 20261223-revf4).
 
 ## Release 3.3
 
-Release 3.3 is the commit that records run 20261223-revf4. It mends revision
+Release 3.3 is commit f397030. It mends revision
 F's map check, which could take the last map row's place when the DL-MAP came
 before that row's columns were full, beside revisions A to E, which stay as
 released and rebuild byte for byte equal to releases 2.1 to 3.2. Its figures
-are those above, from run 20261223-revf4 (code of commit ebf361f). Its
-release sign-off runs from a fresh clone of that commit.
+are those above, from run 20261223-revf4 (code of commit ebf361f). In run
+20261223-release7 a fresh clone of commit f397030 gave SIGNOFF PASS for
+`pbex` (30 checks), `pbex_revb` (31), `pbex_revc` (31), `pbex_revd` (30),
+`pbex_reve` (31) and `pbex_revf` (30) under `signoff run --release`, with
+lock and record passing, the same six layouts as run 20261223-revf4 and every
+recorded figure found again, and the project's own checks passing on all six
+(`runs/20261223-release7.rst`). The early run's tool row for `pbex_revc`
+stays open (`signoff/pending`). The commits after it change only documents
+and run records.
 
 ## RTL freeze
 
